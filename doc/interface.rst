@@ -1,0 +1,552 @@
+Laager-FCE interface
+====================
+
+Laager-FCE compares the read bursts of ``LANES`` HBM3 pseudo-channels against
+their expected words, classifies every mismatch by what the DRAM's on-die ECC
+would have done with it, counts the fails per stack ID and bank, logs each
+failing burst and raises a stop request to the pattern sequencer. This document
+gives everything that is seen at the ports and through the register port. The
+default and signed-off size is ``LANES`` = 4. Widths below are for ``LANES`` = L.
+
+Ports
+-----
+
+Lane ``n`` owns bits ``[288n+287:288n]`` of each 288-bit bus, bits
+``[32n+31:32n]`` of ``rd_tag`` and bits ``[6n+5:6n]`` of ``fail_class``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 900 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - Core reset, active low, synchronous
+   * - ``rd_valid``
+     - in
+     - L
+     - ``clk``
+     - A received burst is present on the lane
+   * - ``rd_data``
+     - in
+     - 288 L
+     - ``clk``
+     - Received word: data 255:0, on-die ECC check bits 271:256, link parity 287:272
+   * - ``rd_tag``
+     - in
+     - 32 L
+     - ``clk``
+     - Address tag of the burst
+   * - ``exp_data``
+     - in
+     - 288 L
+     - ``clk``
+     - Expected word, aligned with ``rd_valid`` upstream. Bits 287:272 are not used.
+   * - ``fail_valid``
+     - out
+     - L
+     - ``clk``
+     - The lane's burst of this cycle failed
+   * - ``fail_class``
+     - out
+     - 6 L
+     - ``clk``
+     - Class of codeword 1 (bits 5:3) and codeword 0 (bits 2:0) of that burst
+   * - ``fail_link``
+     - out
+     - L
+     - ``clk``
+     - That burst failed link parity
+   * - ``fail_stop``
+     - out
+     - 1
+     - ``clk``
+     - Stop request to the pattern sequencer, held until cleared
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register port clock, 125 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - ``reg_clk``
+     - Register port reset, active low, synchronous
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - Access request
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``reg_clk``
+     - Word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - Access acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - Read data, valid while ``reg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - shift clock
+     - Scan shift enable, held at 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - shift clock
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - shift clock
+     - Scan chain outputs. The RTL drives 0. Chains are stitched in the layout.
+
+Every input is captured in a register next to its pin, and every output is
+driven by a register. The outputs ``fail_valid``, ``fail_class`` and ``fail_link``
+are 0 in every cycle in which ``fail_valid`` is 0.
+
+Burst compare
+-------------
+
+A burst on lane ``n`` is accepted at a rising edge of ``clk`` at which
+``rd_valid[n]`` is 1 and the lane is ready. A lane is ready when its enable bit is
+set, its column map is built and its counters are cleared. A burst that arrives
+while its lane is not ready is dropped without any effect. Nothing stalls: every
+lane accepts a burst in every cycle.
+
+For an accepted burst, with ``r`` the received word and ``x`` the expected word,
+the error vector ``e`` has 288 bits:
+
+* ``e[271:0] = r[271:0] ^ x[271:0]``.
+* ``e[272+k] = r[272+k] ^ p[k]`` for k = 0 to 15, where ``p[k]`` is the XOR of
+  ``r[16k+15:16k]`` and ``r[256+k]``. A parity bit is therefore correct when the
+  18 bits that it covers have even parity.
+
+The expected parity bits ``x[287:272]`` are never used, so an integrator may tie
+them to any value. The burst fails link parity when ``e[287:272]`` is not zero.
+
+The word carries two (136,128) codewords. Codeword bit ``j`` is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Codeword
+     - j = 0 to 127
+     - j = 128 to 135
+   * - 0
+     - ``e[j]``
+     - ``e[256 + j - 128]``
+   * - 1
+     - ``e[128 + j]``
+     - ``e[264 + j - 128]``
+
+For each codeword, the syndrome ``s`` is the 8-bit product ``H c`` over GF(2), so
+bit ``i`` of ``s`` is the XOR over ``j`` of ``H[i][j] & c[j]``. The weight ``w`` is the
+number of set bits of ``c``. The class is given by the first row that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Class
+     - Code
+   * - w = 0
+     - clean
+     - 0
+   * - s = 0
+     - undetected
+     - 4
+   * - w = 1 and s is a column of H
+     - correctable
+     - 1
+   * - w >= 2 and s is a column of H
+     - miscorrected
+     - 3
+   * - any other case
+     - detected uncorrectable
+     - 2
+
+"s is a column of H" means that some column ``j`` of the whole matrix, in 0 to 135,
+equals ``s``. The table is applied exactly as written for every matrix. A matrix
+with a zero column classes a single error in that column as undetected, and one
+with two equal columns classes a single error in either as correctable.
+
+A burst fails when either codeword is not clean or it fails link parity. For a
+failing burst the first failing bit is the lowest index ``i`` in 0 to 287 with
+``e[i]`` set.
+
+Results of a burst
+------------------
+
+A burst that is accepted at edge 0 gives these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Result
+   * - 4
+     - ``fail_valid[n]``, ``fail_class`` and ``fail_link`` show the burst if it failed.
+       A clean burst leaves them at 0.
+   * - 4 to 7
+     - The lane's bank counters add the burst's classes (see below).
+   * - 4 to 5
+     - A failing burst is appended to the lane's fail log.
+   * - 5
+     - ``fail_stop`` rises if the burst raised a stop request.
+
+A failing burst raises a stop request when ``STOP_MASK`` has the bit of one of its
+codewords' classes set, or its link parity bit set while the burst failed link
+parity. ``fail_stop`` then stays at 1 until it is cleared through ``STOP_STATUS``
+or by the core reset. A stop request at the edge at which a clear takes effect
+wins, so no stop is lost.
+
+Bank counters
+-------------
+
+Each lane counts fails in 64 entries, one for each stack ID and bank. The entry
+of a burst is ``rd_tag[5:0]``, which holds the stack ID in bits 5:4, the bank group
+in bits 3:2 and the bank in bits 1:0. Each entry holds four 16-bit counters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counts codewords of class
+   * - 0
+     - correctable (1)
+   * - 1
+     - detected uncorrectable (2)
+   * - 2
+     - miscorrected (3)
+   * - 3
+     - undetected (4)
+
+A burst adds 0, 1 or 2 to each counter, one for each codeword of that class. A
+counter saturates at 65,535. Updates never stall, so back-to-back bursts to one
+entry are all counted. After every core reset each lane clears its 64 entries,
+one a cycle, and is not ready until that ends. A clear through ``CLEAR`` does the
+same for a disabled lane.
+
+Fail log
+--------
+
+Each lane keeps the oldest 256 failing bursts in a first-in, first-out log of
+64-bit records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - ``rd_tag`` of the burst
+   * - 34:32
+     - Class of codeword 0
+   * - 37:35
+     - Class of codeword 1
+   * - 38
+     - Link parity fail
+   * - 46:39
+     - Syndrome of codeword 0
+   * - 54:47
+     - Syndrome of codeword 1
+   * - 63:55
+     - First failing bit
+
+Every record has a non-zero class or its link bit set, so no record is all
+zeros. A failing burst that finds the log full is not recorded, and the
+dropped count (saturating at 65,535) is incremented instead. Records are read
+without being removed, and removed by a write to ``LOG_POP`` that names the slot
+of the oldest record. A removal that names another slot, or meets an empty log,
+is ignored, so a read or a removal that is repeated after a lost acknowledge has
+no further effect.
+
+Register port
+-------------
+
+Each access is a four-phase handshake on ``reg_clk``:
+
+1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and, for a write,
+   ``reg_wdata``, and holds them.
+2. The block raises ``reg_ack``. For a read, ``reg_rdata`` is valid at the same edge
+   and stays valid while ``reg_ack`` is high.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The host may raise ``reg_req`` for the next access at
+   the next edge after that.
+
+``reg_rdata`` is 0 when ``reg_ack`` is low and after a write. An access takes
+between 5 ``reg_clk`` cycles and the waits listed below. Accesses are served one at
+a time, in the order of the requests. An access takes effect at the core edge at
+which the block's acknowledge is set, except where this document says otherwise.
+
+Register map
+------------
+
+``reg_addr[15:12]`` selects a region. A lane number ``l`` sits in
+``reg_addr[11:8]``. An access to an address that is not listed, or to a lane
+number of ``LANES`` or more, is unmapped: it is acknowledged, a read returns 0,
+nothing changes, and ``ERROR[2]`` is set. A write to a read-only register is also
+unmapped. A read of a write-only register returns 0 without error.
+
+Control and status, region 0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``LANE_ENABLE``
+     - RW
+     - 0
+     - [L-1:0] enable of each lane
+   * - 0x0001
+     - ``STOP_MASK``
+     - RW
+     - 0
+     - [0] correctable, [1] detected uncorrectable, [2] miscorrected,
+       [3] undetected, [4] link parity
+   * - 0x0002
+     - ``STOP_STATUS``
+     - RW1C
+     - 0
+     - [0] stop, the value of ``fail_stop``; [L+7:8] lanes that raised a stop request
+       since the last clear. Writing 1 to bit 0 clears all bits.
+   * - 0x0003
+     - ``STATUS``
+     - RO
+     - 
+     - [0] matrix complete; [1] column map walk in progress; [L+7:8] lane ready;
+       [L+15:16] lane holds a burst in its pipeline; [L+23:24] lane counter clear
+       in progress
+   * - 0x0004
+     - ``ERROR``
+     - RW1C
+     - 0
+     - [0] lane enable refused; [1] matrix write refused; [2] unmapped access;
+       [3] clear refused. Writing 1 to a bit clears it.
+   * - 0x0005
+     - ``CONFIG``
+     - RO
+     - 
+     - [3:0] ``LANES``
+   * - 0x0006
+     - ``CLEAR``
+     - WO
+     - 
+     - [L-1:0] clear the lane's counters; [L+7:8] empty the lane's log and its
+       dropped count
+
+Unlisted bits read as 0 and are ignored on writes.
+
+``LANE_ENABLE``: a write that sets any enable bit while the matrix is not complete
+is refused. Nothing changes and ``ERROR[0]`` is set. The matrix is complete when
+all 34 matrix words have been written since the last core reset. Clearing enable
+bits is never refused. A lane that is disabled finishes the bursts that it has
+accepted and then holds nothing in its pipeline.
+
+``CLEAR``: a write that names a lane which is enabled or holds a burst is refused
+whole, and ``ERROR[3]`` is set. Otherwise the named logs are emptied at once, and
+the named lanes clear their counters over 64 cycles. The access is acknowledged
+when every clear has ended.
+
+Matrix, region 1
+~~~~~~~~~~~~~~~~
+
+The parity-check matrix H has 8 rows and 136 columns. It is stored as 34 words,
+column-major: word ``k`` holds columns ``4k`` to ``4k+3``, column ``4k+b`` in bits
+``[8b+7:8b]``, with row ``i`` in bit ``8b+i``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Access
+     - Description
+   * - 0x1000 + k, k = 0 to 33
+     - W
+     - Matrix word k, written to every lane's copy. ``reg_addr[11:8]`` is ignored.
+   * - 0x1000 + 256 l + k, k = 0 to 33
+     - R
+     - Matrix word k of lane l's copy
+
+A matrix write while any lane is enabled or holds a burst is refused: nothing
+changes and ``ERROR[1]`` is set. Otherwise the word is stored in every copy when the
+access starts, every lane's column map is cleared, and each lane walks the 136
+columns of its copy, one a cycle, to rebuild its map. The write is acknowledged
+when every map is built, so no later access can meet a partial map. The matrix
+copies are not reset, and read back what was last written to them.
+
+Counters, region 2
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Access
+     - Description
+   * - 0x2000 + 256 l + 4 entry + counter
+     - R
+     - [15:0] the counter; [31] retry
+
+A counter read uses the lane's counter memory in a cycle in which no update of
+that lane reads it. It returns the counter with every update that read the memory
+before it. If no such cycle comes within 64 core cycles of the start of the
+access, the read is acknowledged with ``reg_rdata`` = 0x8000_0000 (retry, no value),
+so a lane that fails in every cycle cannot hold the register port.
+
+Fail log, region 3
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x3000 + 256 l
+     - ``LOG_STATUS``
+     - R
+     - [8:0] records held, 0 to 256; [23:16] slot of the oldest record
+   * - 0x3001 + 256 l
+     - ``LOG_DROPPED``
+     - R
+     - [15:0] failing bursts not recorded because the log was full
+   * - 0x3002 + 256 l
+     - ``LOG_RECORD_LO``
+     - R
+     - Bits 31:0 of the oldest record, or 0 if the log is empty
+   * - 0x3003 + 256 l
+     - ``LOG_RECORD_HI``
+     - R
+     - Bits 63:32 of the oldest record, or 0 if the log is empty
+   * - 0x3004 + 256 l
+     - ``LOG_POP``
+     - W
+     - [7:0] slot. Removes the oldest record if the log holds one and this is its slot.
+
+A record read uses the log memory in a cycle in which no record is written. A full
+log takes no records, so a read waits at most 256 core cycles. Records are written
+to consecutive slots, wrapping from 255 to 0.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Counter read against updates of the same lane
+     - The read waits for a cycle without an update read. The value includes every
+       earlier update, in flight or not.
+   * - Counter read against 64 busy cycles
+     - Acknowledged with the retry flag and no value. The next access is served
+       normally.
+   * - Record read against a record write
+     - The write goes first. The read takes the next free cycle.
+   * - ``LOG_POP`` against a record write
+     - Both take effect. The pop needs no memory cycle.
+   * - Record read or pop of an empty log
+     - Read returns 0, the pop is ignored.
+   * - Matrix write while a lane is enabled
+     - Refused, ``ERROR[1]``
+   * - Lane enable before all 34 matrix words are written
+     - Refused, ``ERROR[0]``
+   * - ``CLEAR`` of an enabled lane
+     - Refused, ``ERROR[3]``
+   * - ``STOP_STATUS`` clear against a new stop request
+     - The stop request wins. ``fail_stop`` stays at 1.
+   * - Register access against the map walk or a counter clear
+     - No access starts while any walk or clear is in progress.
+
+Resets
+------
+
+Both resets are synchronous and active low. Each must be held for at least two
+cycles of its own clock. ``rst_n`` is sampled by ``clk``, ``reg_rst_n`` by ``reg_clk``.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_n`` passes through two registers before it reaches the core logic, so the core
+logic is in reset from the second edge after ``rst_n`` is sampled low to the second
+edge after it is sampled high. During that time:
+
+* ``fail_valid``, ``fail_class``, ``fail_link`` and ``fail_stop`` are 0, and ``rd_valid``
+  is ignored.
+* Bursts in every lane's pipeline are discarded. They update no counter and no log.
+* ``LANE_ENABLE``, ``STOP_MASK``, ``STOP_STATUS``, ``ERROR`` are 0, the matrix is not
+  complete and every column map is empty. The matrix copies keep their contents.
+* Every log is emptied and its dropped count set to 0.
+* A register access that has started and not been acknowledged is aborted with no
+  effect. An acknowledge that was already given stays high until the host lowers
+  ``reg_req``, and ``reg_rdata`` keeps its value.
+
+When the reset ends, every lane clears its counters, which takes 64 cycles. A
+request that is still raised, or that arrives during the reset or the clear, is
+served once after the clear. A burst or a register access in the first cycle after
+that is taken normally.
+
+Register-port reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``reg_rst_n`` is low, and until the reset has reached the core side:
+
+* ``reg_ack`` and ``reg_rdata`` are 0 and ``reg_req`` is ignored.
+* A register access that has not been acknowledged by the core is aborted. A read
+  and a refused write have no effect. A write has no effect, with one exception:
+  an accepted matrix write or ``CLEAR`` finishes its column map walk or counter clear,
+  since the word is stored or the logs are emptied when it starts. Both can be
+  repeated with the same outcome.
+* An access that the core acknowledged just before the reset has taken effect,
+  though the host sees no ``reg_ack``. Every write can be repeated with the same
+  outcome, except a ``STOP_STATUS`` or ``ERROR`` clear, which also clears a bit that
+  was set in between.
+* The core logic, the matrix, the counters and the logs are not touched, and
+  bursts are compared as before.
+
+After the reset, the register side forwards no request until the core's
+acknowledge has fallen, and the core starts no access until it has seen the
+request low. The first access after the reset is then served normally, including
+one that is raised in the first cycle after the reset.
+
+Both resets
+~~~~~~~~~~~
+
+A core reset and a register-port reset together act as both. After the later of
+the two ends, the port behaves as after a core reset.
