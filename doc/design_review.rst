@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases through
+it and reported only faults that they could show. A second review of the plan
+later added the cases SR-1 to SR-4. Each fix below is in the specification, and
+each case has the test or run that covers it. Runs are named as the testbench's
+``+test=`` values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The host writes matrix word 33 and then enables the lanes while the 136-cycle
+       map walk is near column 60. A single-bit error in a later column is classed
+       detected uncorrectable instead of correctable.
+     - high
+     - Every matrix write clears the map and restarts the walk, and is acknowledged
+       only when every lane's map is built. A lane accepts bursts only when enabled,
+       with its map built and its counters cleared.
+     - ``matrix``: lane enable in the access right after the last matrix word, then a
+       single-bit error in column 135
+   * - DR-2
+     - ``reg_rst_n`` pulses while a log read waits for a free memory cycle. The core
+       then pairs its old acknowledge with the host's next write, which is never
+       done, and the record is lost.
+     - high
+     - The core latches each access when it starts. The core side of the handshake
+       is reset by the synchronized register-port reset. An access takes effect when
+       its acknowledge is set. After the reset the register side forwards no request
+       until the core's acknowledge has fallen.
+     - ``reg_reset``: reset during a waiting log read, a write in the first cycle
+       after it, checked done once with no record lost
+   * - DR-3
+     - Configuration registers clocked only on their write strobe never see the
+       synchronous core reset, so enables and the matrix survive ``rst_n``.
+     - high
+     - The core reset opens the gate of every register that resets. Control
+       registers reset to 0, and a lane enable is refused until all 34 matrix words
+       are written after the reset.
+     - ``core_reset`` in mid-traffic; gate-level runs from all ones; the four-state
+       run after reset
+   * - DR-4
+     - A core reset just after the core sets its acknowledge clears it again. The
+       host then sees the acknowledge or not, and the write is done once or twice.
+     - medium
+     - The handshake state is not reset by the core reset. An acknowledge that was
+       given survives it.
+     - ``core_reset``: reset in the cycles just after an access completes, checked for
+       one acknowledge and one effect
+   * - DR-5
+     - A lane that fails in every cycle uses its counter memory's read port in every
+       cycle, so a counter read never completes and holds the register port.
+     - medium
+     - A counter read waits at most 64 cycles and is then acknowledged with the retry
+       flag in ``reg_rdata[31]``.
+     - ``counters``: every burst failing, a counter read returns the flag in time and
+       the next access completes
+   * - DR-6
+     - The kit's register file model has single-port pins, and both kit models OR a
+       write into the old word, so a counter at 1 written with 2 stores 3.
+     - medium
+     - The project's own models with the LEF's pins and a plain overwrite. A read of
+       the entry written on the same edge returns X.
+     - ``counters``: updates to one entry 0, 1, 2 and 3 cycles apart; ``log``: wrap
+       after 256 drained records
+   * - DR-7
+     - With the ``fail_*`` registers behind each lane's clock gate, lane 0's gated net
+       spans the block, and insertion delay reaches 370 to 390 ps against 350 ps.
+     - medium
+     - The ``fail_*`` and stop registers stay on the ungated clock, qualified by their
+       valid bits, and each lane's gate stays in its slice.
+     - Insertion delay and skew script after every clock tree
+   * - DR-8
+     - Three lanes give 691.2 Gb/s, under the 819.2 Gb/s of four pseudo-channels.
+     - medium
+     - ``LANES`` is at least 4. A large trial synthesis is answered by area and timing
+       work.
+     - ``workload``: ``compared_gbps`` held to 819.2 or more
+   * - DR-9
+     - With every M9 strap as a feed, the static drop stays under 1% and says nothing.
+     - medium
+     - The IR run feeds each rail at bump sites on a 50 um pitch. The M9 pitch gives
+       every macro VDD and VSS crossings.
+     - Sign-off's ``ir`` check with those sources
+   * - DR-10
+     - ``scan_en`` unconstrained in shift makes every SE pin an unconstrained endpoint.
+       Held at 1, the clock gates pass no edge in the timer.
+     - medium
+     - ``scan_en`` is held at 0 in ``func`` and timed in ``shift`` on the shift clock with
+       the scan ports' 4.0 ns budget.
+     - The early check and full timing in ``shift``
+   * - DR-11
+     - The stage budget left out skew, the clock derate and the real scan flip-flop.
+     - low
+     - The corrected budget in the plan leaves about 785 ps for logic and wire. LVT
+       on the trees, or the spare pipeline cycle, if the syndrome stage misses.
+     - Placed timing at SS with scan flip-flops, clock gates, OCV and uncertainty
+   * - DR-12
+     - The lane copies of matrix and map add 4,032 flip-flops, and hold, port and
+       tree buffers add about 10,000 instances.
+     - low
+     - The corrected floorplan table: 52,000 to 56,000 placed instances.
+     - Cell count at the first synthesis, which set ``LANES``
+   * - SR-1
+     - A register-port reset during a matrix write's map walk leaves the word changed
+       in every lane and the map partial, although the plan said an aborted access
+       has no effect.
+     - high
+     - A matrix write that has started finishes its word and walk through a
+       register-port reset, and no access starts while any walk runs. The
+       specification states this as the exception, and a repeated write has the
+       same outcome.
+     - ``reg_reset``: reset during the walk, then an enable and a single-bit error in
+       a late column
+   * - SR-2
+     - A register-port reset after the core removed a record on an upper-word read,
+       but before ``reg_ack`` reached the host, loses the record without a dropped
+       count.
+     - high
+     - Record reads no longer remove records. A ``LOG_POP`` write names the slot of the
+       oldest record and is ignored if the slot has moved on, so both accesses can be
+       repeated.
+     - ``log`` and ``reg_reset``: a repeated read and a repeated pop remove exactly one
+       record
+   * - SR-3
+     - After a one-cycle register-port reset, the released reset and the cleared
+       request cross in separate synchronizers and can arrive a cycle apart. The
+       core would then start an access that nobody requested.
+     - medium
+     - After a register-port reset the core starts no access until it has seen the
+       synchronized request low, and the register side holds its request low until
+       the core's acknowledge has fallen.
+     - ``reg_reset``: checks that no register changes after a one-cycle reset. RTL
+       simulation switches both synchronizers together, so the case rests on the
+       rule in the RTL.
+   * - SR-4
+     - The first failing bit was taken from received XOR expected over all 288 bits,
+       so it depended on the expected parity bits that link parity ignores. A
+       flipped parity bit 5 was logged as bit 272, or not at all.
+     - medium
+     - Error bits 287:272 are the received parity XOR the parity recomputed from the
+       received word. The expected parity bits are unused.
+     - ``classes``: parity bit 5 flipped with arbitrary expected parity, first failing
+       bit 277

@@ -1,0 +1,334 @@
+Laager-FCE plan
+===============
+
+Laager-FCE is the fail-compare engine of an HBM3 memory tester. One instance
+serves four pseudo-channels. It compares every read burst against its expected
+word, classifies each mismatch by what the DRAM's on-die ECC would have done with
+it, counts fails per stack ID and bank, logs each failing burst and raises a stop
+request to the pattern sequencer. The chip carries eight instances, which cover a
+32-pseudo-channel stack. This plan covers one instance, hardened as one flat block
+on ASAP7 with RVT and LVT cells only.
+
+What is seen at the ports and registers is specified in the interface
+specification. This document gives the structure, clocking, floorplan and the
+budgets behind them.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top module
+     - ``fce_top``
+   * - Sizing parameter
+     - ``LANES``, 4
+   * - Core clock
+     - ``clk``, 1.111 ns (900 MHz)
+   * - Register clock
+     - ``reg_clk``, 8.0 ns (125 MHz), asynchronous to ``clk``
+   * - Modes
+     - ``func``, and ``shift`` with both clocks at 10.0 ns in phase
+   * - Resets
+     - ``rst_n`` (core) and ``reg_rst_n`` (register port), active low, synchronous
+   * - Corners
+     - SS (0.63 V, 100 C), TT, FF
+
+Throughput
+----------
+
+Each lane accepts one 288-bit burst in every core cycle, of which 256 bits are
+data. Four lanes compare 4 x 256 bits x 0.9 GHz = 921.6 Gb/s, against the
+819.2 Gb/s that four pseudo-channels deliver at 6.4 Gb/s (4 x 64 bits x 3.2 GHz).
+Three lanes would give 691.2 Gb/s, so ``LANES`` is 4.
+
+Lane pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Registered result
+   * - S0
+     - Input registers at the pins
+     - Received word, expected word, tag, valid
+   * - S1
+     - Compare and link parity
+     - Error vector (288 bits), tag, valid
+   * - S2
+     - Syndromes, weights, first failing bit
+     - Two 8-bit syndromes, weight zero/one/many per codeword, first failing bit
+   * - S3
+     - Classify
+     - Class per codeword, link fail, lane fail
+   * - S4
+     - Events
+     - ``fail_*`` port registers, counter read request, log write, stop request
+   * - S5
+     - Stop
+     - ``fail_stop``
+
+``fail_stop`` rises five edges after the burst is captured in S0, one inside the
+bound of six. The spare cycle is held in reserve for a syndrome tree or a wire
+that misses the clock.
+
+Each syndrome bit is a 136-input AND-XOR tree: the error vector ANDed with one row
+of the lane's matrix copy, reduced by eight levels of XOR. A lane holds 16 trees.
+The classifier looks each syndrome up in the lane's 256-bit column map, in which
+bit v is set when some column of H equals v.
+
+Matrix copies and column maps
+-----------------------------
+
+The register map holds one matrix image of 34 words. Each lane keeps its own copy
+next to its syndrome trees, written by a broadcast bus from the register block
+(write strobe, word number and 32 data bits). This replaces 1,088 configuration
+nets across the width of the block with about 40, at the cost of 3 x 1,088
+flip-flops for the three extra copies.
+
+Every accepted matrix write clears the maps and restarts a sequencer in each lane
+that walks the 136 columns, one a cycle, and sets the map bit of each. The write
+is acknowledged when every map is built.
+
+Bank counters
+-------------
+
+Each lane has one ``fakeregfile_64x64`` (1R1W, 64 words of 64 bits) behind
+``fce_counter_ram``. A word holds the four 16-bit counters of one stack ID and
+bank. The update is a read-modify-write that never stalls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Update of a burst captured at edge 0
+   * - 4
+     - S4 holds the entry and the increments, and drives the read address.
+   * - 5
+     - The memory captures the read address. Read data follow about 220 ps later.
+   * - 6
+     - The new word, from the read data or a forwarded value through a 16-bit
+       saturating add of 0, 1 or 2, is captured in the write register.
+   * - 7
+     - The memory captures the write.
+
+When the read of edge 5 returns, two writes of the same entry can still be in
+flight: the one in the write register and the one that the memory captures at the
+same edge as the read. Both are compared with the read address, and the newer
+match wins. This path, from the memory's read data through the forwarding mux and
+the saturating add to the write register, is the tightest loop of the design.
+
+A register read of a counter takes the read port in a cycle that no update uses,
+and its result passes through the same forwarding. After 64 cycles without such a
+cycle the read is answered with the retry flag.
+
+Fail log
+--------
+
+Each lane has one ``fakeram_256x64`` (single port, 256 words of 64 bits) behind
+``fce_log_ram``, used as a first-in, first-out buffer. A write from the pipeline
+always wins the port. A record read takes a cycle that no write uses, and since a
+full log stops writing, it waits at most 256 cycles. Records are removed by a
+``LOG_POP`` write that names the oldest slot, so reads have no side effect and both
+accesses can be repeated after a lost acknowledge.
+
+Memory models
+-------------
+
+Both macros are simulated with the project's own behavioural models, which have
+the LEF's pin names and a plain overwrite. The kit's model of the register file
+has single-port pins, and both kit models OR a write into the old word. In the
+register file model, a read of the entry written on the same edge returns X, so
+the testbench exercises the forwarding. The macros have typical timing views only,
+so every figure that rests on them is an estimate.
+
+Clocks
+------
+
+``clk`` runs the lanes, the counters, the logs and the register block.
+``reg_clk`` runs only the register side of the handshake: the input registers of
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` and ``reg_rst_n``, and the
+``reg_ack`` and ``reg_rdata`` output registers.
+
+Each lane's S0 to S3 registers are clocked through one ``fce_clock_gate`` (an ICG
+cell with its test enable on ``scan_en``) inside the lane's slice. The gate is open
+while the lane is enabled, while a burst is in its pipeline, and during reset. The
+``fail_*`` port registers at the east edge stay on the ungated clock, qualified by
+their valid bits, so that no gated net crosses the width of the block.
+Configuration registers are clocked through a gate for each written word. For
+registers that reset, the core reset also opens the gate. The matrix copies are
+not reset and their gates open only on a write. The counter and log units stay on
+the free clock so that a disabled lane can be drained.
+
+The core clock's insertion delay must stay at or under 350 ps and its skew under
+80 ps, with the macros' clock pins counted. The tree is built from the clock pin at
+the middle of the south edge.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - ``reg_req`` input register (``reg_clk``)
+     - core access sequencer (``clk``)
+     - two-flop ``fce_sync``
+   * - core acknowledge (``clk``)
+     - ``reg_ack`` register (``reg_clk``)
+     - two-flop ``fce_sync``
+   * - ``reg_rst_n`` input register (``reg_clk``)
+     - core side of the handshake (``clk``)
+     - two-flop ``fce_sync``
+   * - ``reg_we``, ``reg_addr``, ``reg_wdata`` input registers (``reg_clk``)
+     - core access registers (``clk``)
+     - qualified: held by the handshake, latched when the synchronized request starts
+       an access
+   * - core read data (``clk``)
+     - ``reg_rdata`` register (``reg_clk``)
+     - qualified: held while the core acknowledge is high, latched when the
+       synchronized acknowledge rises
+
+All configuration state lives in the core domain.
+
+Resets
+------
+
+``rst_n`` is captured in a register at its pin and passes through one more
+register for each lane and unit, so that its fan-out can be buffered. A core reset
+alone clears the lanes, the configuration and the logs, keeps the matrix copies,
+aborts an access that has not been acknowledged, and leaves the handshake state
+alone, so an acknowledge that was given survives. Each lane then clears its 64
+counter entries, one a cycle, before it accepts bursts or the register port is
+served.
+
+``reg_rst_n`` is captured in a register at its pin. It resets the register side at
+once and the core side of the handshake through a synchronizer. A register-port
+reset alone aborts an access that the core has not acknowledged, except that an
+accepted matrix write or ``CLEAR`` finishes its walk. After the reset the register
+side forwards no request until the core's acknowledge has fallen, and the core
+starts no access until it has seen the request low. Bursts are compared
+throughout.
+
+The interface specification gives the outcome of each reset, alone and together,
+as seen at the ports.
+
+Scan
+----
+
+The design has full scan with synchronous resets and no asynchronous
+flip-flops. Sixteen chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, are stitched
+by location after global placement and balanced within 10%. In ``shift`` both clock
+ports carry the 100 MHz shift clock in phase. The ``func`` constraints hold
+``scan_en`` at 0. In ``shift`` it is an input timed on the shift clock with the scan
+ports' 4.0 ns budget, so that gated registers stay timed and shift paths get hold
+repair. The ``reg_clk`` flip-flops form the tail of one chain behind a lockup latch.
+ASAP7's scan flip-flop has only an inverted output, so chains invert.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 1,111
+   * - Setup uncertainty
+     - 35
+   * - Scan flip-flop clock-to-output and setup at SS
+     - 125 to 150
+   * - Skew allowance
+     - 80
+   * - 5% OCV on data and on the unshared clock path
+     - about 70
+   * - Left for logic and wire
+     - about 785
+   * - Syndrome stage in RVT: loaded launch flop, AND, 8 XOR levels, wire
+     - about 630
+   * - Classify: 256-to-1 map lookup and class logic
+     - about 420
+   * - Counter loop: memory 218 (240 with its 10% typical-view derate), forwarding
+       mux, 16-bit saturating add
+     - about 550
+   * - Input: 445 ps budget, buffer and short wire
+     - about 560
+   * - Output: clock-to-output, buffer, 555 ps budget
+     - about 720
+
+The syndrome stage has the least room. LVT cells on its trees, or the spare
+pipeline cycle, are the first remedies.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Synthesized cells, estimate
+     - 45,000 at four lanes, about 11,000 of them flip-flops
+   * - Placed instances, estimate
+     - 52,000 to 56,000 (scan, port and hold buffers, tree)
+   * - Standard-cell area, estimate
+     - 8,000 um2
+   * - Macro area
+     - 3,745 um2 (4 x 234 + 4 x 702)
+   * - Core at 52%
+     - about 22,600 um2, about 213 x 106 um
+
+The outline is a 2:1 rectangle with its long edges north and south, sized at 52%
+starting utilization from the synthesized netlist. The lanes are vertical slices
+of about a quarter of the width, lane 0 at the west. Each slice has its S0 received
+word registers in a band along the south edge, its expected word registers in a
+band along the north edge, and compare, syndrome trees, matrix copy and
+classifier between them. Each lane's two macros stand in one column at the west
+side of its slice, the log memory above the counter register file, mirrored so
+that their pins face the lane's own logic, with a channel on the pin side for hold
+buffers. Lane 0's column is flush with the core's west edge. The register block,
+the ``reg_clk`` logic and the ``fail_*`` port registers sit along the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - South
+     - ``rd_valid``, ``rd_data``, ``rd_tag`` in lane order, lane 0 west; ``clk`` at the middle
+   * - North
+     - ``exp_data`` in lane order
+   * - East
+     - ``fail_*``, ``reg_*``, ``reg_clk``
+   * - West
+     - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+
+Signals route on M1 to M7. Power straps use M8 and M9 over the M1 and M2 rails,
+with the block's supply pins on M9. M8 runs parallel to the rails and to the
+macros' M4 supply pins, so the M9 pitch is chosen so that every macro has VDD and
+VSS crossings.
+
+Power and IR drop
+-----------------
+
+The static drop must stay at or under 3% of the supply on each rail at the typical
+corner, with 5 mW for each counter register file and 3 mW for each log memory.
+The analysis feeds each rail at the sites of the chip's bumps over the block,
+taken on a 50 um pitch for each rail, and not along the whole of every strap,
+which would show almost no drop. The macro powers are estimates.
+
+Technology set-up
+-----------------
+
+A script generates the technology set-up in ``build/tech`` from the installed kit
+at build time. It gives every tool the technology LEF, the RVT and LVT cell LEF,
+GDS and Liberty views at SS, TT and FF, and the macros' views, and leaves out the
+SLVT and SRAM-threshold cells. The final netlist must hold no SLVT instance, which
+a project script counts.
