@@ -312,7 +312,7 @@ Register map
 
 ``reg_addr[15:12]`` selects a region. A lane number ``l`` sits in
 ``reg_addr[11:8]``. An access to an address that is not listed, or to a lane
-number of ``LANES`` or more, is unmapped: it is acknowledged, a read returns 0,
+number of ``LANES`` or more where the address names a lane, is unmapped: it is acknowledged, a read returns 0,
 nothing changes, and ``ERROR[2]`` is set. A write to a read-only register is also
 unmapped. A read of a write-only register returns 0 without error.
 
@@ -349,8 +349,8 @@ Control and status, region 0
      - RO
      - 
      - [0] matrix complete; [1] column map walk in progress; [L+7:8] lane ready;
-       [L+15:16] lane holds a burst in its pipeline; [L+23:24] lane counter clear
-       in progress
+       [L+15:16] lane holds a burst, up to the end of its counter update; [L+23:24]
+       lane counter clear in progress
    * - 0x0004
      - ``ERROR``
      - RW1C
@@ -373,14 +373,17 @@ Unlisted bits read as 0 and are ignored on writes.
 
 ``LANE_ENABLE``: a write that sets any enable bit while the matrix is not complete
 is refused. Nothing changes and ``ERROR[0]`` is set. The matrix is complete when
-all 34 matrix words have been written since the last core reset. Clearing enable
-bits is never refused. A lane that is disabled finishes the bursts that it has
-accepted and then holds nothing in its pipeline.
+all 34 matrix words have been written since the last core reset. A word counts as
+written once it is stored, at the start of its access. Clearing enable bits is
+never refused. A lane starts or stops accepting bursts two core cycles after the
+edge at which the write takes effect, long before ``reg_ack`` can be seen. A lane
+that is disabled finishes the bursts that it has accepted and then holds nothing
+in its pipeline.
 
 ``CLEAR``: a write that names a lane which is enabled or holds a burst is refused
 whole, and ``ERROR[3]`` is set. Otherwise the named logs are emptied at once, and
 the named lanes clear their counters over 64 cycles. The access is acknowledged
-when every clear has ended.
+when every clear has ended. A write that names no lane has no effect.
 
 Matrix, region 1
 ~~~~~~~~~~~~~~~~
@@ -425,7 +428,9 @@ Counters, region 2
 A counter read uses the lane's counter memory in a cycle in which no update of
 that lane reads it. It returns the counter with every update that read the memory
 before it. If no such cycle comes within 64 core cycles of the start of the
-access, the read is acknowledged with ``reg_rdata`` = 0x8000_0000 (retry, no value),
+access (counted from the cycle in which the lane receives the read, about two
+cycles after the start), the read is acknowledged with ``reg_rdata`` = 0x8000_0000
+(retry, no value),
 so a lane that fails in every cycle cannot hold the register port.
 
 Fail log, region 3
@@ -441,7 +446,8 @@ Fail log, region 3
    * - 0x3000 + 256 l
      - ``LOG_STATUS``
      - R
-     - [8:0] records held, 0 to 256; [23:16] slot of the oldest record
+     - [8:0] records held, 0 to 256; [23:16] slot of the oldest record, or of the
+       next record if the log is empty
    * - 0x3001 + 256 l
      - ``LOG_DROPPED``
      - R
@@ -461,7 +467,9 @@ Fail log, region 3
 
 A record read uses the log memory in a cycle in which no record is written. A full
 log takes no records, so a read waits at most 256 core cycles. Records are written
-to consecutive slots, wrapping from 255 to 0.
+to consecutive slots, wrapping from 255 to 0. An emptied log starts again at slot 0.
+A failing burst that meets a full log at the same edge as a ``LOG_POP`` is dropped,
+since fullness is judged before the pop.
 
 Requests that meet
 ------------------
@@ -527,7 +535,8 @@ Register-port reset alone
 
 While ``reg_rst_n`` is low, and until the reset has reached the core side:
 
-* ``reg_ack`` and ``reg_rdata`` are 0 and ``reg_req`` is ignored.
+* ``reg_ack`` and ``reg_rdata`` are 0 from the first edge that samples ``reg_rst_n``
+  low, and stay 0 until the core's acknowledge has fallen. ``reg_req`` is ignored.
 * A register access that has not been acknowledged by the core is aborted. A read
   and a refused write have no effect. A write has no effect, with one exception:
   an accepted matrix write or ``CLEAR`` finishes its column map walk or counter clear,
