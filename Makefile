@@ -1,0 +1,91 @@
+TOP := fce_top
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+.PHONY: all tech synth equiv equiv-synth slvt early floorplan place ci-flow ci clean FORCE
+all: synth
+
+# Each stage hangs on a stamp that holds the hash of its inputs. The stamp is
+# rewritten only when that hash changes, so dates alone never start a stage.
+update_stamp = mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# technology set-up
+KIT_FILES := $(wildcard $(PLATFORM)/lef/*.lef $(PLATFORM)/lib/NLDM/*.lib* $(PLATFORM)/gds/*.gds \
+	$(PLATFORM)/KLayout/* $(PLATFORM)/rcx_patterns.rules)
+
+build/stamps/tech.sha256: FORCE
+	@$(call update_stamp,scripts/techsetup.tcl $(KIT_FILES),$(FLOW_HOME))
+
+build/tech/tech.mk: build/stamps/tech.sha256
+	tclsh scripts/techsetup.tcl build/tech
+
+-include build/tech/tech.mk
+
+tech: build/tech/tech.mk
+
+# synthesis
+SYNTH_INPUTS = design.json $(RTL_FILES) constraints/fce_func.sdc tools/synth.tcl /opt/signoff/sdc.tcl \
+	build/tech/tech.tcl $(SETRC) $(LIBS_SS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+build/stamps/synth.sha256: FORCE
+	@$(call update_stamp,$(SYNTH_INPUTS),$(TOOL_VERSIONS))
+
+build/synth/$(TOP).v: build/stamps/synth.sha256 build/tech/tech.mk
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	rm -rf build/synth
+	mkdir -p build/synth
+	$(SYNTH) build/synth constraints/fce_func.sdc $(RTL_FILES) > build/synth/synth.log 2>&1 \
+		|| { tail -20 build/synth/synth.log; exit 1; }
+	tclsh scripts/cell_counts.tcl build/synth/$(TOP).v > build/synth/cell_counts.txt
+
+synth: build/synth/$(TOP).v
+
+# equivalence of the placed and the synthesized netlist with the RTL
+PLACED_NETLIST ?= build/layout/placed.v
+
+build/stamps/equiv-placed.sha256: FORCE
+	@$(call update_stamp,$(PLACED_NETLIST) design.json $(RTL_FILES) tools/equiv.yaml tools/drop_port.tcl,$(TOOL_VERSIONS))
+
+build/eq/placed/run.log: build/stamps/equiv-placed.sha256 $(PLACED_NETLIST)
+	$(call prove_equal,$(PLACED_NETLIST),build/eq/placed,)
+
+build/stamps/equiv-synth.sha256: FORCE
+	@$(call update_stamp,build/synth/$(TOP).v design.json $(RTL_FILES) tools/equiv.yaml tools/drop_port.tcl,$(TOOL_VERSIONS))
+
+build/eq/synth/run.log: build/stamps/equiv-synth.sha256 build/synth/$(TOP).v
+	$(call prove_equal,build/synth/$(TOP).v,build/eq/synth,build/synth/stages)
+
+equiv: build/eq/placed/run.log
+equiv-synth: build/eq/synth/run.log
+
+# no SLVT instance in any netlist or layout given
+SLVT_INPUTS ?= build/synth/$(TOP).v
+
+slvt: $(SLVT_INPUTS)
+	@for design in $(SLVT_INPUTS); do tclsh scripts/count_slvt.tcl $$design || exit 1; done
+
+# constraints against the specification's limits, before routing
+EARLY_INPUT ?= build/synth/$(TOP).v
+
+early: $(EARLY_INPUT)
+	signoff run signoff/fce.toml --early $(EARLY_INPUT) -j 4
+
+# layout
+ifneq ($(wildcard flow/layout.mk),)
+include flow/layout.mk
+else
+floorplan place ci-flow:
+	@echo "$@: flow/layout.mk is missing"; exit 1
+endif
+
+# the checks of every landing
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/tech build/synth build/eq build/stamps
