@@ -1,0 +1,444 @@
+package fce_ref_pkg;
+
+  localparam int LANES = 4;
+  localparam int COLUMNS = 136;
+  localparam int MATRIX_WORDS = 34;
+  localparam int ENTRIES = 64;
+  localparam int LOG_SLOTS = 256;
+  localparam int COUNTER_RETRY_CYCLES = 64;
+
+  // class codes
+  localparam bit [2:0] CLASS_CLEAN = 3'd0;
+  localparam bit [2:0] CLASS_CORRECTABLE = 3'd1;
+  localparam bit [2:0] CLASS_DETECTED = 3'd2;
+  localparam bit [2:0] CLASS_MISCORRECTED = 3'd3;
+  localparam bit [2:0] CLASS_UNDETECTED = 3'd4;
+
+  // register addresses
+  localparam bit [15:0] ADDR_LANE_ENABLE = 16'h0000;
+  localparam bit [15:0] ADDR_STOP_MASK = 16'h0001;
+  localparam bit [15:0] ADDR_STOP_STATUS = 16'h0002;
+  localparam bit [15:0] ADDR_STATUS = 16'h0003;
+  localparam bit [15:0] ADDR_ERROR = 16'h0004;
+  localparam bit [15:0] ADDR_CONFIG = 16'h0005;
+  localparam bit [15:0] ADDR_CLEAR = 16'h0006;
+  localparam bit [15:0] ADDR_MATRIX = 16'h1000;
+  localparam bit [15:0] ADDR_COUNTER = 16'h2000;
+  localparam bit [15:0] ADDR_LOG = 16'h3000;
+  localparam bit [7:0] LOG_STATUS = 8'h00;
+  localparam bit [7:0] LOG_DROPPED = 8'h01;
+  localparam bit [7:0] LOG_RECORD_LO = 8'h02;
+  localparam bit [7:0] LOG_RECORD_HI = 8'h03;
+  localparam bit [7:0] LOG_POP = 8'h04;
+
+  localparam bit [31:0] COUNTER_RETRY = 32'h8000_0000;
+
+  // error flags
+  localparam int ERROR_ENABLE_REFUSED = 0;
+  localparam int ERROR_MATRIX_REFUSED = 1;
+  localparam int ERROR_UNMAPPED = 2;
+  localparam int ERROR_CLEAR_REFUSED = 3;
+
+  typedef struct {
+    bit [31:0] tag;
+    bit [287:0] error;
+    bit [7:0] syndrome0;
+    bit [7:0] syndrome1;
+    bit [2:0] class0;
+    bit [2:0] class1;
+    bit link;
+    bit fail;
+    bit [8:0] first_bit;
+  } burst_result_t;
+
+  function automatic bit [15:0] counter_address(int lane, int entry, int counter);
+    return ADDR_COUNTER + 16'(256 * lane + 4 * entry + counter);
+  endfunction
+
+  function automatic bit [15:0] log_address(int lane, bit [7:0] offset);
+    return ADDR_LOG + 16'(256 * lane) + 16'(offset);
+  endfunction
+
+  function automatic bit [15:0] matrix_address(int lane, int word);
+    return ADDR_MATRIX + 16'(256 * lane + word);
+  endfunction
+
+  // codeword bit j of the 288-bit word
+  function automatic int codeword_bit(int codeword, int j);
+    if (codeword == 0)
+      return (j < 128) ? j : 256 + j - 128;
+    return (j < 128) ? 128 + j : 264 + j - 128;
+  endfunction
+
+  function automatic bit [135:0] codeword_of(bit [287:0] e, int codeword);
+    if (codeword == 0)
+      return {e[263:256], e[127:0]};
+    return {e[271:264], e[255:128]};
+  endfunction
+
+  function automatic bit [287:0] place_codewords(bit [135:0] c0, bit [135:0] c1);
+    bit [287:0] e;
+    e = '0;
+    e[127:0] = c0[127:0];
+    e[263:256] = c0[135:128];
+    e[255:128] = c1[127:0];
+    e[271:264] = c1[135:128];
+    return e;
+  endfunction
+
+  function automatic bit [15:0] link_parity(bit [287:0] word);
+    bit [15:0] parity;
+    for (int k = 0; k < 16; k++)
+      parity[k] = (^word[16 * k +: 16]) ^ word[256 + k];
+    return parity;
+  endfunction
+
+  function automatic bit [63:0] log_record(burst_result_t r);
+    return {r.first_bit, r.syndrome1, r.syndrome0, r.link, r.class1, r.class0, r.tag};
+  endfunction
+
+  function automatic bit stop_request(burst_result_t r, bit [4:0] mask);
+    if (!r.fail)
+      return 1'b0;
+    if (r.class0 != CLASS_CLEAN && mask[r.class0 - 1])
+      return 1'b1;
+    if (r.class1 != CLASS_CLEAN && mask[r.class1 - 1])
+      return 1'b1;
+    return r.link & mask[4];
+  endfunction
+
+  class fce_matrix;
+    bit [31:0] words[MATRIX_WORDS];
+    bit [7:0] columns[COLUMNS];
+    bit [255:0] column_map;
+
+    function new();
+      foreach (words[k])
+        words[k] = '0;
+      rebuild();
+    endfunction
+
+    function void rebuild();
+      column_map = '0;
+      for (int j = 0; j < COLUMNS; j++) begin
+        columns[j] = words[j / 4][8 * (j % 4) +: 8];
+        column_map[columns[j]] = 1'b1;
+      end
+    endfunction
+
+    function void set_word(int k, bit [31:0] value);
+      words[k] = value;
+      rebuild();
+    endfunction
+
+    function void set_column(int j, bit [7:0] value);
+      words[j / 4][8 * (j % 4) +: 8] = value;
+      rebuild();
+    endfunction
+
+    function void copy_from(fce_matrix other);
+      words = other.words;
+      rebuild();
+    endfunction
+
+    function bit [7:0] syndrome(bit [135:0] c);
+      bit [7:0] s;
+      s = '0;
+      for (int j = 0; j < COLUMNS; j++)
+        if (c[j])
+          s ^= columns[j];
+      return s;
+    endfunction
+
+    function bit [2:0] classify(bit [135:0] c, bit [7:0] s);
+      int weight;
+      weight = $countones(c);
+      if (weight == 0)
+        return CLASS_CLEAN;
+      if (s == 0)
+        return CLASS_UNDETECTED;
+      if (column_map[s])
+        return (weight == 1) ? CLASS_CORRECTABLE : CLASS_MISCORRECTED;
+      return CLASS_DETECTED;
+    endfunction
+
+    function burst_result_t compare(bit [287:0] received, bit [287:0] expected, bit [31:0] tag);
+      burst_result_t r;
+      bit [135:0] c0;
+      bit [135:0] c1;
+      r.tag = tag;
+      r.error = '0;
+      r.error[271:0] = received[271:0] ^ expected[271:0];
+      r.error[287:272] = received[287:272] ^ link_parity(received);
+      c0 = codeword_of(r.error, 0);
+      c1 = codeword_of(r.error, 1);
+      r.syndrome0 = syndrome(c0);
+      r.syndrome1 = syndrome(c1);
+      r.class0 = classify(c0, r.syndrome0);
+      r.class1 = classify(c1, r.syndrome1);
+      r.link = (r.error[287:272] != 0);
+      r.fail = r.link || (r.class0 != CLASS_CLEAN) || (r.class1 != CLASS_CLEAN);
+      r.first_bit = '0;
+      if (r.fail) begin
+        for (int i = 287; i >= 0; i--)
+          if (r.error[i])
+            r.first_bit = 9'(i);
+      end
+      return r;
+    endfunction
+  endclass
+
+  class fce_lane_model;
+    bit [15:0] counter[ENTRIES][4];
+    bit [63:0] record[LOG_SLOTS];
+    bit [7:0] log_head;
+    int log_count;
+    bit [15:0] log_dropped;
+
+    function new();
+      clear_counters();
+      clear_log();
+      foreach (record[i])
+        record[i] = '0;
+    endfunction
+
+    function void clear_counters();
+      foreach (counter[e, c])
+        counter[e][c] = '0;
+    endfunction
+
+    // emptying a log also returns its slot pointer to 0
+    function void clear_log();
+      log_head = '0;
+      log_count = 0;
+      log_dropped = '0;
+    endfunction
+
+    function void count_burst(burst_result_t r);
+      bit [5:0] entry;
+      bit [2:0] classes[2];
+      entry = r.tag[5:0];
+      classes[0] = r.class0;
+      classes[1] = r.class1;
+      foreach (classes[i])
+        if (classes[i] != CLASS_CLEAN && counter[entry][classes[i] - 1] != 16'hffff)
+          counter[entry][classes[i] - 1]++;
+    endfunction
+
+    function void log_burst(burst_result_t r);
+      if (!r.fail)
+        return;
+      if (log_count == LOG_SLOTS) begin
+        if (log_dropped != 16'hffff)
+          log_dropped++;
+        return;
+      end
+      record[8'(log_head + log_count)] = log_record(r);
+      log_count++;
+    endfunction
+
+    function void pop(bit [7:0] slot);
+      if (log_count > 0 && slot == log_head) begin
+        log_head++;
+        log_count--;
+      end
+    endfunction
+
+    function bit [63:0] oldest();
+      return (log_count > 0) ? record[log_head] : 64'h0;
+    endfunction
+
+    function bit [31:0] log_status();
+      return {8'h00, log_head, 7'h00, 9'(log_count)};
+    endfunction
+  endclass
+
+  class fce_model;
+    fce_matrix matrix;
+    bit [31:0] lane_copy[LANES][MATRIX_WORDS];
+    bit [MATRIX_WORDS-1:0] written;
+    bit [LANES-1:0] lane_enable;
+    bit [LANES-1:0] lane_busy;
+    bit [4:0] stop_mask;
+    bit stop_flag;
+    bit [LANES-1:0] stop_lanes;
+    bit [LANES-1:0] stop_lanes_known;
+    bit [3:0] error_flags;
+    fce_lane_model lane[LANES];
+
+    function new();
+      matrix = new();
+      foreach (lane[i])
+        lane[i] = new();
+      foreach (lane_copy[l, k])
+        lane_copy[l][k] = '0;
+      core_reset();
+    endfunction
+
+    // the matrix copies keep their contents
+    function void core_reset();
+      written = '0;
+      lane_enable = '0;
+      lane_busy = '0;
+      stop_mask = '0;
+      stop_flag = 1'b0;
+      stop_lanes = '0;
+      stop_lanes_known = '1;
+      error_flags = '0;
+      foreach (lane[i]) begin
+        lane[i].clear_counters();
+        lane[i].clear_log();
+      end
+    endfunction
+
+    function bit matrix_complete();
+      return &written;
+    endfunction
+
+    function burst_result_t compare(bit [287:0] received, bit [287:0] expected, bit [31:0] tag);
+      return matrix.compare(received, expected, tag);
+    endfunction
+
+    function void accept_burst(int l, burst_result_t r);
+      lane[l].count_burst(r);
+      lane[l].log_burst(r);
+    endfunction
+
+    function void raise_stop(int l);
+      stop_flag = 1'b1;
+      stop_lanes[l] = 1'b1;
+      stop_lanes_known[l] = 1'b1;
+    endfunction
+
+    function void clear_stop();
+      stop_flag = 1'b0;
+      stop_lanes = '0;
+      stop_lanes_known = '1;
+    endfunction
+
+    function bit is_mapped(bit we, bit [15:0] addr);
+      bit [3:0] region;
+      int l;
+      bit [7:0] offset;
+      region = addr[15:12];
+      l = int'(addr[11:8]);
+      offset = addr[7:0];
+      case (region)
+        4'h0: begin
+          if (addr[11:0] > 12'h006)
+            return 1'b0;
+          if (we && (addr == ADDR_STATUS || addr == ADDR_CONFIG))
+            return 1'b0;
+          return 1'b1;
+        end
+        4'h1: return (offset < MATRIX_WORDS) && (we || l < LANES);
+        4'h2: return !we && l < LANES;
+        4'h3: begin
+          if (l >= LANES || offset > LOG_POP)
+            return 1'b0;
+          return we ? (offset == LOG_POP) : 1'b1;
+        end
+        default: return 1'b0;
+      endcase
+    endfunction
+
+    function bit [31:0] status();
+      bit [31:0] value;
+      value = '0;
+      value[0] = matrix_complete();
+      value[8 +: LANES] = lane_enable;
+      value[16 +: LANES] = lane_busy;
+      return value;
+    endfunction
+
+    // read value in a quiet moment, setting ERROR[2] when unmapped
+    function bit [31:0] read_register(bit [15:0] addr);
+      int l;
+      bit [7:0] offset;
+      l = int'(addr[11:8]);
+      offset = addr[7:0];
+      if (!is_mapped(1'b0, addr)) begin
+        error_flags[ERROR_UNMAPPED] = 1'b1;
+        return '0;
+      end
+      case (addr[15:12])
+        4'h0: begin
+          case (addr)
+            ADDR_LANE_ENABLE: return 32'(lane_enable);
+            ADDR_STOP_MASK: return 32'(stop_mask);
+            ADDR_STOP_STATUS: return {16'h0, 8'(stop_lanes), 7'h0, stop_flag};
+            ADDR_STATUS: return status();
+            ADDR_ERROR: return 32'(error_flags);
+            ADDR_CONFIG: return 32'(LANES);
+            default: return '0;
+          endcase
+        end
+        4'h1: return lane_copy[l][offset];
+        4'h2: return 32'(lane[l].counter[offset[7:2]][offset[1:0]]);
+        default: begin
+          case (offset)
+            LOG_STATUS: return lane[l].log_status();
+            LOG_DROPPED: return 32'(lane[l].log_dropped);
+            LOG_RECORD_LO: return lane[l].oldest()[31:0];
+            LOG_RECORD_HI: return lane[l].oldest()[63:32];
+            default: return '0;
+          endcase
+        end
+      endcase
+    endfunction
+
+    // outcome of a write, applied at its acknowledge
+    function void write_register(bit [15:0] addr, bit [31:0] data);
+      int l;
+      bit [7:0] offset;
+      bit [LANES-1:0] named;
+      l = int'(addr[11:8]);
+      offset = addr[7:0];
+      if (!is_mapped(1'b1, addr)) begin
+        error_flags[ERROR_UNMAPPED] = 1'b1;
+        return;
+      end
+      case (addr[15:12])
+        4'h0: begin
+          case (addr)
+            ADDR_LANE_ENABLE: begin
+              if (data[LANES-1:0] != 0 && !matrix_complete())
+                error_flags[ERROR_ENABLE_REFUSED] = 1'b1;
+              else
+                lane_enable = data[LANES-1:0];
+            end
+            ADDR_STOP_MASK: stop_mask = data[4:0];
+            ADDR_STOP_STATUS: if (data[0]) clear_stop();
+            ADDR_ERROR: error_flags &= ~data[3:0];
+            ADDR_CLEAR: begin
+              named = data[LANES-1:0] | data[8 +: LANES];
+              if ((named & (lane_enable | lane_busy)) != 0)
+                error_flags[ERROR_CLEAR_REFUSED] = 1'b1;
+              else begin
+                for (int i = 0; i < LANES; i++) begin
+                  if (data[8 + i])
+                    lane[i].clear_log();
+                  if (data[i])
+                    lane[i].clear_counters();
+                end
+              end
+            end
+            default: ;
+          endcase
+        end
+        4'h1: begin
+          if ((lane_enable | lane_busy) != 0)
+            error_flags[ERROR_MATRIX_REFUSED] = 1'b1;
+          else begin
+            for (int i = 0; i < LANES; i++)
+              lane_copy[i][offset] = data;
+            written[offset] = 1'b1;
+            matrix.set_word(offset, data);
+          end
+        end
+        default: lane[l].pop(data[7:0]);
+      endcase
+    endfunction
+  endclass
+
+endpackage
