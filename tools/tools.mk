@@ -36,3 +36,5 @@ comma := ,
 
 .PHONY: eqcheck
 eqcheck: equiv
+
+include tools/sim.mk
