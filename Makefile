@@ -83,6 +83,12 @@ floorplan place ci-flow:
 	@echo "$@: flow/layout.mk is missing"; exit 1
 endif
 
+# clock tree, routing, ECO and finishing
+include flow/backend.mk
+
+# scan shift and four-state reset simulations of a netlist
+include flow/checks.mk
+
 # the checks of every landing
 ci:
 	bash scripts/ci.sh

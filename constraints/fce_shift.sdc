@@ -32,8 +32,12 @@ set register_port [at_mean_arrival reg_clk]
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -max 4000 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 4000 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Chain 15 ends in the reg_clk flip-flops, so its output is timed on reg_clk.
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay {*}$core -max 4000 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_output_delay {*}$register_port -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$register_port -min 0 [get_ports {scan_out[15]}]
 
 # core ports
 set core_inputs [get_ports {rst_n rd_valid* rd_data* rd_tag* exp_data*}]

@@ -1,0 +1,82 @@
+LAYOUT_DIR ?= build/layout
+BACKEND_THREADS := 8
+GDS_ALLOW_EMPTY := fake.*
+GDS_TECH_FILE ?= build/tech/klayout/asap7.lyt
+
+-include build/tech/tech.mk
+-include tools/backend.mk
+
+.PHONY: cts route eco final gds clock-report
+
+STAGE_INPUTS = flow/stage.tcl build/tech/tech.tcl constraints/fce_func.sdc constraints/fce_shift.sdc
+
+# $(call backend_run,NAME,SCRIPT): one layout run, its log and its time and memory
+define backend_run
+mkdir -p $(LAYOUT_DIR)
+LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(BACKEND_THREADS) \
+	/usr/bin/time -o $(LAYOUT_DIR)/$(1).time -f "$(1): %e s wall, %M kB peak" \
+	$(PNR_RUN) $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/$(1).log; exit 1; }
+cat $(LAYOUT_DIR)/$(1).time
+endef
+
+# The threads are pinned for these runs alone, not for the placement behind them.
+$(LAYOUT_DIR)/5_cts.odb $(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.odb: \
+	private LAYOUT_THREADS = $(BACKEND_THREADS)
+
+# clock tree
+$(LAYOUT_DIR)/5_cts.sha256: FORCE
+	@$(call update_stamp,$(LAYOUT_DIR)/4_place.odb flow/cts.tcl $(STAGE_INPUTS),$(TOOL_VERSIONS) $(CTS_ARGS))
+
+$(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/5_cts.sha256 $(LAYOUT_DIR)/4_place.odb
+	$(call backend_run,5_cts,flow/cts.tcl)
+	-CLOCK_DB=$@ CLOCK_SPEF=none $(PNR_RUN) scripts/clock_report.tcl > $(LAYOUT_DIR)/5_cts_clock.log 2>&1; \
+		grep -E '^(clock |corner|SS |TT |FF )|clock_report:' $(LAYOUT_DIR)/5_cts_clock.log
+
+cts: $(LAYOUT_DIR)/5_cts.odb
+
+# routing
+$(LAYOUT_DIR)/6_route.sha256: FORCE
+	@$(call update_stamp,$(LAYOUT_DIR)/5_cts.odb flow/route.tcl $(STAGE_INPUTS),$(TOOL_VERSIONS))
+
+$(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/6_route.sha256 $(LAYOUT_DIR)/5_cts.odb
+	$(call backend_run,6_route,flow/route.tcl)
+
+route: $(LAYOUT_DIR)/6_route.odb
+
+# engineering change on the routed design
+$(LAYOUT_DIR)/7_eco.sha256: FORCE
+	@$(call update_stamp,$(LAYOUT_DIR)/6_route.odb flow/eco.tcl $(STAGE_INPUTS),$(TOOL_VERSIONS))
+
+$(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/7_eco.sha256 $(LAYOUT_DIR)/6_route.odb
+	$(call backend_run,7_eco,flow/eco.tcl)
+
+eco: $(LAYOUT_DIR)/7_eco.odb
+
+# fill, hand-off views, reports and pictures
+$(LAYOUT_DIR)/final.sha256: FORCE
+	@$(call update_stamp,$(LAYOUT_DIR)/7_eco.odb flow/final.tcl flow/image.tcl $(STAGE_INPUTS),$(TOOL_VERSIONS))
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sha256 $(LAYOUT_DIR)/7_eco.odb
+	$(call backend_run,final,flow/final.tcl)
+	LAYOUT_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(BACKEND_THREADS) \
+		-exit flow/image.tcl > $(LAYOUT_DIR)/final_image.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/final_image.log; exit 1; }
+
+final: $(LAYOUT_DIR)/final.odb
+
+# The macros have no layout of their own and stay empty cells in the GDS.
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb scripts/gds_merge.py
+	klayout -zz -r scripts/gds_merge.py -rd def_file=$(LAYOUT_DIR)/final.def \
+		-rd gds_files="$(CELL_GDS)" -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+		-rd tech_file=$(GDS_TECH_FILE) -rd top=$(TOP) -rd out_file=$@ \
+		-rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(LAYOUT_DIR)/final_gds.log 2>&1 \
+		|| { cat $(LAYOUT_DIR)/final_gds.log; exit 1; }
+	grep gds_merge: $(LAYOUT_DIR)/final_gds.log
+
+gds: $(LAYOUT_DIR)/final.gds
+
+# insertion delay and skew of the core clock on the extracted layout
+clock-report: $(LAYOUT_DIR)/final.odb
+	LAYOUT_DIR=$(LAYOUT_DIR) CLOCK_DB=$(LAYOUT_DIR)/final.odb CLOCK_SPEF=$(LAYOUT_DIR)/final_SS.spef \
+		$(PNR_RUN) scripts/clock_report.tcl > $(LAYOUT_DIR)/final_clock_report.log 2>&1; \
+		status=$$?; grep -E '^(clock |corner|SS |TT |FF )|clock_report:' $(LAYOUT_DIR)/final_clock_report.log; \
+		exit $$status

@@ -1,0 +1,239 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_lef $TECH_LEF
+foreach lef [concat $CELL_LEFS $MACRO_LEFS] {
+    read_lef $lef
+}
+read_verilog $netlist
+link_design fce_top
+read_sdc_strictly $func_sdc
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# macros by lane
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    if {![regexp {lane(?:_|\\?\[)?([0-9]+)} [$inst getName] -> lane]} {
+        error "macro [$inst getName] has no lane in its name"
+    }
+    switch [$master getName] {
+        fakeram_256x64 {
+            set log_ram($lane) $inst
+        }
+        fakeregfile_64x64 {
+            set counter_ram($lane) $inst
+        }
+        default {
+            error "macro [$inst getName] is of unknown kind [$master getName]"
+        }
+    }
+}
+set lane_count [array size log_ram]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    if {![info exists log_ram($lane)] || ![info exists counter_ram($lane)]} {
+        error "lane $lane lacks its log or counter macro"
+    }
+}
+if {[array size counter_ram] != $lane_count} {
+    error "[array size counter_ram] counter macros for $lane_count lanes"
+}
+
+# outline
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+    foreach site [$lib getSites] {
+        if {[$site getName] eq $SITE} {
+            set site_width [microns [$site getWidth]]
+            set row_height [microns [$site getHeight]]
+        }
+    }
+}
+
+# The die is 2:1 with an even margin m round the core, so its width w solves
+# (w - 2m)(w/2 - 2m) = A for the core area A. The margin is a whole number of rows and
+# sites, which keeps the M2 track pattern in step with the rows.
+set utilization 0.52
+set margin [expr {4 * $row_height}]
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set die_width [expr {3 * $margin + sqrt($margin * $margin + 2 * $core_target)}]
+
+# whole sites for each lane and for each quarter lane (the M9 pitch)
+set width_step [expr {4 * $lane_count * $site_width}]
+set core_width [expr {round(($die_width - 2 * $margin) / $width_step) * $width_step}]
+set core_height [expr {round(($die_width / 2 - 2 * $margin) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set core_x0 $margin
+set core_y0 $margin
+
+initialize_floorplan -site $SITE \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
+source $PLATFORM_DIR/openRoad/make_tracks.tcl
+
+puts [format "outline: cells %.1f um2, macros %.1f um2, %d lanes" $cell_area $macro_area $lane_count]
+puts [format "outline: die %.3f x %.3f um (ratio %.4f), core %.3f x %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height]
+puts [format "outline: starting utilization %.2f %%" \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# macro columns
+set halo 1.0
+set channel 5.0
+set stack_gap 2.16
+set m4_pitch [microns [[$tech findLayer M4] getPitch]]
+set slice_width [expr {$core_width / $lane_count}]
+set counter_height [microns [[$counter_ram(0) getMaster] getHeight]]
+set log_height [microns [[$log_ram(0) getMaster] getHeight]]
+set column_height [expr {$counter_height + $stack_gap + $log_height}]
+
+# Macro origins sit on multiples of the M4 pitch, which puts their M4 pins on the M4 tracks.
+set counter_y [expr {floor(($core_y0 + ($core_height - $column_height) / 2) / $m4_pitch) * $m4_pitch}]
+set log_y [expr {ceil(($counter_y + $counter_height + $stack_gap) / $m4_pitch) * $m4_pitch}]
+set column_top [expr {$log_y + $log_height}]
+
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set x [expr {$core_x0 + $lane * $slice_width}]
+    foreach inst [list $counter_ram($lane) $log_ram($lane)] y [list $counter_y $log_y] {
+        set master [$inst getMaster]
+        set width [microns [$master getWidth]]
+        set height [microns [$master getHeight]]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
+        $inst setPlacementStatus FIRM
+
+        # Hold buffers for the macro inputs go in this channel, so the placer keeps logic out of it.
+        set left [expr {$x + $width + $halo}]
+        set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $y] \
+            [dbu [expr {$left + $channel}]] [dbu [expr {$y + $height}]]]
+        $blockage setSoft
+        puts [format "macro %s: lane %d at (%.3f, %.3f) %s" [$inst getName] $lane $x $y [$inst getOrient]]
+    }
+}
+
+# pins
+proc track_pitch {layer} {
+    return [microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+}
+
+proc port_bits {name first count} {
+    set bits {}
+    for {set bit $first} {$bit < $first + $count} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+# Spreads the pins evenly over one stretch of an edge, taking as few of the given layers as
+# keep six tracks between pins on the same layer.
+proc place_edge_pins {names edge from to layers} {
+    global die_width die_height
+    set count [llength $names]
+    set step [expr {($to - $from) / $count}]
+    set used {}
+    foreach layer $layers {
+        lappend used $layer
+        set fits 1
+        foreach taken $used {
+            if {$step * [llength $used] < 6 * [track_pitch $taken]} {
+                set fits 0
+            }
+        }
+        if {$fits} {
+            break
+        }
+    }
+    if {!$fits} {
+        error "$count pins do not fit on the $edge edge from $from to $to um"
+    }
+    set index 0
+    foreach name $names {
+        set along [expr {$from + ($index + 0.5) * $step}]
+        set layer [lindex $used [expr {$index % [llength $used]}]]
+        switch $edge {
+            south { set location [list $along 0] }
+            north { set location [list $along $die_height] }
+            west { set location [list 0 $along] }
+            east { set location [list $die_width $along] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+    puts [format "pins: %d on the %s edge from %.1f to %.1f um on %s" $count $edge $from $to $used]
+}
+
+# Each pin is pulled onto its track on purpose, so the note for every one is left out.
+suppress_message PPL 70
+
+set corner_keepout 2.0
+set clock_keepout 1.0
+set middle [expr {$die_width / 2}]
+place_pin -pin_name clk -layer M5 -location [list $middle 0] -force_to_die_boundary
+
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set from [expr {max($corner_keepout, $core_x0 + $lane * $slice_width)}]
+    set to [expr {min($die_width - $corner_keepout, $core_x0 + ($lane + 1) * $slice_width)}]
+    set north_from $from
+    set north_to $to
+    if {$from < $middle + $clock_keepout && $to > $middle - $clock_keepout} {
+        if {$middle - $from > $to - $middle} {
+            set to [expr {$middle - $clock_keepout}]
+        } else {
+            set from [expr {$middle + $clock_keepout}]
+        }
+    }
+    set south [concat [list "rd_valid\[$lane\]"] [port_bits rd_tag [expr {32 * $lane}] 32] \
+        [port_bits rd_data [expr {288 * $lane}] 288]]
+    place_edge_pins $south south $from $to {M3 M5 M7}
+    place_edge_pins [port_bits exp_data [expr {288 * $lane}] 288] north $north_from $north_to {M3 M5 M7}
+}
+
+set east {}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    lappend east "fail_valid\[$lane\]"
+    set east [concat $east [port_bits fail_class [expr {6 * $lane}] 6]]
+    lappend east "fail_link\[$lane\]"
+}
+lappend east fail_stop reg_clk reg_rst_n reg_req reg_we
+set east [concat $east [port_bits reg_addr 0 16] [port_bits reg_wdata 0 32] reg_ack [port_bits reg_rdata 0 32]]
+place_edge_pins $east east $corner_keepout [expr {$die_height - $corner_keepout}] {M4 M6}
+
+# West pins stay clear of lane 0's macro column, which fills the middle of that edge.
+set west_low [list rst_n scan_en]
+set west_high {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    if {$chain < 8} {
+        lappend west_low "scan_in\[$chain\]" "scan_out\[$chain\]"
+    } else {
+        lappend west_high "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+}
+place_edge_pins $west_low west $corner_keepout [expr {$counter_y - $halo}] {M4 M6}
+place_edge_pins $west_high west [expr {$column_top + $halo}] [expr {$die_height - $corner_keepout}] {M4 M6}
+
+foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+        error "port [$bterm getName] has no place on the outline"
+    }
+}
+
+# rows and taps
+tapcell -distance 25 -tapcell_master $TAPCELL -endcap_master $TAPCELL \
+    -halo_width_x $halo -halo_width_y $halo
+
+write_db $layout_dir/1_floorplan.odb
+write_def $layout_dir/1_floorplan.def

@@ -1,0 +1,45 @@
+#!/bin/bash
+# Runs the landing checks one after the other, keeps going after a failure, and
+# ends with one summary line. Each check's output is kept in build/ci.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "ci: $name"
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s"
+        tail -n 25 "build/ci/$name.log"
+    fi
+}
+
+signoff_verdict() {
+    local out=$1
+    shift
+    signoff run signoff/fce.toml "$@" --out "$out"
+    local status=$?
+    test $status -eq 0
+}
+
+step function signoff_verdict build/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j 4
+step flow make ci-flow
+step equivalence make equiv
+step slvt make slvt SLVT_INPUTS="build/synth/fce_top.v build/layout/placed.v"
+step early signoff_verdict build/ci/early --early build/layout/4_place.def -j 4
+
+for name in "${failures[@]}"; do
+    echo "ci: failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+test $failed -eq 0
