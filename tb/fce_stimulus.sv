@@ -51,6 +51,33 @@ package fce_stimulus_pkg;
     m.rebuild();
   endfunction
 
+  // Columns 0 to 126 hold every non-zero value below 0x80 and the rest have
+  // bit 7 set, so two columns on the same side always add to a third. Column
+  // 126 is 0x01 and column 127 is 0x81, which keeps that pair a column too.
+  function automatic void pair_matrix(fce_matrix m);
+    bit [7:0] low[$];
+    bit [7:0] high[$];
+    int pick;
+    for (int v = 2; v < 128; v++)
+      low.push_back(8'(v));
+    for (int v = 130; v < 256; v++)
+      high.push_back(8'(v));
+    for (int j = 0; j < 126; j++) begin
+      pick = $urandom_range(low.size() - 1);
+      m.words[j / 4][8 * (j % 4) +: 8] = low[pick];
+      low.delete(pick);
+    end
+    m.words[31][23:16] = 8'h01;
+    m.words[31][31:24] = 8'h81;
+    m.words[32][7:0] = 8'h80;
+    for (int j = 129; j < COLUMNS; j++) begin
+      pick = $urandom_range(high.size() - 1);
+      m.words[j / 4][8 * (j % 4) +: 8] = high[pick];
+      high.delete(pick);
+    end
+    m.rebuild();
+  endfunction
+
   class fce_stimulus;
     fce_matrix matrix;
 
@@ -113,6 +140,22 @@ package fce_stimulus_pkg;
       burst.expected = random_word();
       burst.received = burst.expected ^ e;
       burst.received[287:272] = link_parity(burst.received) ^ link_flips;
+      return burst;
+    endfunction
+
+    // failing burst whose first failing bit is position
+    function burst_t make_error(int position, bit more_above, bit [31:0] tag);
+      burst_t burst;
+      bit [287:0] e;
+      e = '0;
+      e[position] = 1'b1;
+      if (more_above)
+        e |= random_word() & ({288{1'b1}} << position);
+      burst.valid = 1'b1;
+      burst.tag = tag;
+      burst.expected = random_word();
+      burst.received = burst.expected ^ e;
+      burst.received[287:272] = link_parity(burst.received) ^ e[287:272];
       return burst;
     endfunction
 

@@ -138,6 +138,7 @@ module fce_tb;
   int unsigned access_cycles;
   int unsigned ack_cycles;
   int unsigned access_raise_edge;
+  bit idle_random;
   bit [15:0] idle_addr;
   bit idle_we;
   bit [31:0] idle_wdata;
@@ -439,10 +440,17 @@ module fce_tb;
 
   // register host
 
+  // lines are free to change while reg_req is low
   task automatic host_idle_lines();
-    reg_we = idle_we;
-    reg_addr = idle_addr;
-    reg_wdata = idle_wdata;
+    if (idle_random) begin
+      reg_we = 1'($urandom);
+      reg_addr = 16'($urandom);
+      reg_wdata = $urandom;
+    end else begin
+      reg_we = idle_we;
+      reg_addr = idle_addr;
+      reg_wdata = idle_wdata;
+    end
   endtask
 
   task automatic host_wait(int cycles);
@@ -847,6 +855,7 @@ module fce_tb;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
+    idle_random = 1'b1;
     idle_we = 1'b0;
     idle_addr = ADDR_CONFIG;
     idle_wdata = '0;

@@ -98,8 +98,10 @@
 
   task automatic test_classes(fce_matrix image);
     fce_matrix odd;
+    fce_matrix paired;
     burst_t burst;
     bit [135:0] pair;
+    int other;
     for (int l = 0; l < L; l++)
       set_entries(l, 4 * l + 1, 4);
     start_up(image, '1);
@@ -150,6 +152,25 @@
         push_classes(l, 3'($urandom_range(4)), 3'($urandom_range(4)), '0, random_tag(l));
     end
     check_everything(-1);
+
+    // Under this matrix every adjacent pair is miscorrected, so a weight
+    // node that misses a pair shows as correctable. Adjacent pairs meet
+    // first at every node of both weight trees.
+    phase("two-bit errors at every adjacent pair");
+    set_lanes('0);
+    wait_quiet();
+    paired = new();
+    pair_matrix(paired);
+    program_matrix(paired);
+    set_lanes('1);
+    for (int l = 0; l < L; l++)
+      for (int j = 0; j < COLUMNS - 1; j++) begin
+        other = (j + 45 * l + 67) % (COLUMNS - 1);
+        burst = stimulus.make(stimulus.single(j) | stimulus.single(j + 1), stimulus.single(other) | stimulus.single(other + 1), '0, random_tag(l));
+        expect_classes(burst, CLASS_MISCORRECTED, CLASS_MISCORRECTED, 1'b0);
+        directed[l].push_back(burst);
+      end
+    check_everything(16);
   endtask
 
   // bank counters
@@ -319,6 +340,23 @@
       push_failing(1, $urandom_range(63));
     wait_quiet();
     drain_log(1, -1);
+
+    // The upper word holds the first failing bit, so it is read alone. Half
+    // of the bursts also fail above that bit, where the lower half must win.
+    phase("first failing bit at every position");
+    for (int half = 0; half < 2; half++) begin
+      for (int l = 0; l < L; l++)
+        for (int i = 144 * half; i < 144 * half + 144; i++)
+          directed[l].push_back(stimulus.make_error(i, $urandom_range(1), random_tag(l)));
+      wait_quiet();
+      for (int l = 0; l < L; l++) begin
+        repeat (model.lane[l].log_count) begin
+          read_check(log_address(l, LOG_RECORD_HI));
+          write_reg(log_address(l, LOG_POP), 32'(model.lane[l].log_head));
+        end
+        read_check(log_address(l, LOG_STATUS));
+      end
+    end
   endtask
 
   // matrix programming
@@ -374,9 +412,18 @@
     read_check(ADDR_ERROR);
     write_reg(ADDR_ERROR, 32'h4);
 
-    phase("second matrix");
+    phase("every copy read back");
     set_lanes('0);
     wait_quiet();
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int k = 0; k < MATRIX_WORDS; k++)
+        write_reg(ADDR_MATRIX + 16'(k), pass == 0 ? 32'h0 : (pass == 1 ? 32'hffff_ffff : $urandom));
+      for (int l = 0; l < L; l++)
+        for (int k = 0; k < MATRIX_WORDS; k++)
+          read_check(matrix_address(l, k));
+    end
+
+    phase("second matrix");
     other = new();
     distinct_matrix(other, 100, 11);
     for (int k = 0; k < MATRIX_WORDS; k++)
@@ -404,6 +451,8 @@
   // core reset alone
 
   task automatic test_core_reset(fce_matrix image);
+    bit [31:0] rdata;
+    int unsigned clear_end;
     bit seen;
     bit after_clear;
     int word;
@@ -527,6 +576,31 @@
       read_check(ADDR_STATUS);
       $display("matrix write against core reset, trial %0d: %s", trial, after_clear ? "served after the reset" : "done before the reset");
     end
+
+    // The write waits for the counter clear, and the register-port reset
+    // drops it near the end of the clear while the lines change. The core
+    // can still start it there, but only with the data the host held.
+    phase("write cut by a register-port reset as the clear ends");
+    idle_random = 1'b0;
+    idle_we = 1'b1;
+    idle_addr = ADDR_STOP_MASK;
+    idle_wdata = 32'h0000_0014;
+    for (int offset = 0; offset < 16; offset++) begin
+      core_reset_pulse(2);
+      clear_end = reset_high_edge + 2 + 64;
+      host_raise(1'b1, ADDR_STOP_MASK, 32'h0000_000b);
+      while (edge_now + 16 < clear_end + offset)
+        @(negedge clk);
+      @(negedge reg_clk);
+      reg_reset_pulse(2);
+      read_value(ADDR_STOP_MASK, rdata);
+      if (rdata == 32'h0000_000b)
+        model.write_register(ADDR_STOP_MASK, rdata);
+      else if (rdata != 0)
+        fail($sformatf("STOP_MASK %h after a write cut by a register-port reset", rdata));
+      check_control();
+    end
+    idle_random = 1'b1;
   endtask
 
   // register-port reset alone
@@ -604,6 +678,7 @@
     end
 
     phase("one-cycle reset");
+    idle_random = 1'b0;
     idle_we = 1'b1;
     idle_addr = ADDR_STOP_MASK;
     idle_wdata = 32'h15;
@@ -628,9 +703,7 @@
       idle_we = 1'b1;
       idle_addr = ADDR_STOP_MASK;
     end
-    idle_we = 1'b0;
-    idle_addr = ADDR_CONFIG;
-    idle_wdata = '0;
+    idle_random = 1'b1;
     host_idle_lines();
 
     phase("reset during map walk");
@@ -679,6 +752,39 @@
     check_control();
     for (int l = 0; l < L; l++)
       drain_log(l, 4);
+
+    // The cut read stays queued in the lane until a cycle without a record
+    // write. Stopping the fails at a swept delay makes it return in every
+    // cycle around the start of the next read, which must not take its data.
+    phase("cut record read against the next read");
+    for (int l = 0; l < L; l++)
+      for (int delay = 10; delay < 28; delay++) begin
+        write_reg(ADDR_CLEAR, 32'(1 << (8 + l)));
+        set_lanes(L'(1 << l));
+        traffic_on[l] = 1'b1;
+        lane_mix[l] = failing_mix(1'b0);
+        core_wait(10);
+        host_raise(1'b0, log_address(l, LOG_RECORD_LO), 0);
+        host_wait(6);
+        if (reg_ack === 1'b1)
+          fail("record read did not wait for a free log cycle");
+        reg_reset_pulse(2);
+        host_raise(1'b0, log_address(l, LOG_RECORD_HI), 0);
+        repeat (delay) @(negedge clk);
+        traffic_on[l] = 1'b0;
+        host_wait_ack(ACCESS_LIMIT, seen);
+        if (!seen) begin
+          fail("record read after a cut read got no acknowledge");
+          finish_bench();
+        end
+        rdata = reg_rdata;
+        host_drop();
+        if (rdata != model.lane[l].oldest()[63:32])
+          fail($sformatf("lane %0d record bits 63:32 %h after a cut read, expected %h (delay %0d)", l, rdata, model.lane[l].oldest()[63:32], delay));
+        set_lanes('0);
+        core_wait(12);
+      end
+    read_check(ADDR_ERROR);
   endtask
 
   // lane enable and disable in mid-traffic
