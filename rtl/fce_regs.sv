@@ -313,12 +313,15 @@ module fce_regs #(
             settle <= settle - 3'd1;
           end else begin
             case (kind)
+              // A read cut short by a register-port reset can still report done
+              // in the cycle in which the next read starts, so that cycle's done
+              // is ignored.
               COUNTER: begin
-                if (lane_probe_done)
+                if (lane_probe_done && !(|probe_start))
                   state <= COMMIT;
               end
               LOG_RECORD: begin
-                if (lane_read_done)
+                if (lane_read_done && !(|log_read_start))
                   state <= COMMIT;
               end
               MATRIX_READ: begin
