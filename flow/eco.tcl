@@ -13,11 +13,14 @@ proc extract_routed {name} {
     report_stage $name
 }
 
+# Hold is mended below a floor of a few picoseconds, since the sign-off
+# extraction can differ from this one by about that much at the fast corner.
+set hold_floor 5
 extract_routed 7_eco_before
-set failing [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0
+set failing [expr {[worst_slack -max] < 0 || [worst_slack -min] < $hold_floor
     || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 if {!$failing} {
-    puts "eco: no setup, hold, slew or capacitance violation, the routed design stands"
+    puts "eco: no setup, slew or capacitance violation and no hold slack under $hold_floor ps, the routed design stands"
     write_db $layout_dir/7_eco.odb
     exit
 }
@@ -35,7 +38,7 @@ foreach net [$block getNets] {
 
 # repairs on extracted parasitics
 set setup_margin 5
-set hold_margin 5
+set hold_margin 10
 remove_fillers
 global_route -start_incremental
 repair_design
