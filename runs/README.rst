@@ -1,0 +1,73 @@
+Runs
+====
+
+Setup slack is at SS with 5% OCV and the locked uncertainty, in the functional
+mode. Hold is the worse of SS and FF. Overflow is that of global routing, and
+DRC counts the router's violations, or the sign-off deck's where a sign-off ran.
+Area is the standard-cell area at that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Trial synthesis
+     - before e9ccb33
+     - synthesis
+     - +4 (estimate)
+     - 0
+     -
+     -
+     -
+     - 11,078
+     - 01_trial_synthesis
+   * - First placement
+     - before 19913c8
+     - placement
+     - -675 (scan_out[15]), +240 functional
+     - -675
+     -
+     -
+     -
+     - 12,607
+     - 02_first_placement
+   * - First layout
+     - before 19913c8
+     - GDS
+     - +201.8
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 router, 66 deck (M7.W.2)
+     - 13,434
+     - 03_first_layout
+   * - Grid and stitch fixed
+     - 19913c8
+     - GDS
+     - +188.7
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0 router
+     - not kept
+     - 03_first_layout
+   * - Cut-read fix, hold ECO
+     - 4230725
+     - GDS
+     - +220.8
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router
+     - 13,469
+     - 05_signoff
+
+``signoff.csv`` is written by the sign-off command's ``--record``.

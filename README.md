@@ -1,0 +1,67 @@
+# Laager-FCE
+
+Laager-FCE is the ECC-aware fail-compare engine of an HBM3 memory tester. One
+instance compares the read bursts of four pseudo-channels against their expected
+words, classifies every mismatch by what the DRAM's on-die ECC would have done
+with it, counts fails per stack ID and bank, logs each failing burst and raises a
+stop request to the pattern sequencer. It is one flat block on ASAP7, with RVT and
+LVT cells only, at 900 MHz.
+
+<img src="doc/images/layout.png" width="480" alt="Routed layout: four lane slices, each with its log memory above its counter register file at the west side">
+
+## Targets and results
+
+Figures from the layout run of commit 4230725 (`make final`), the testbench's
+workload run and the sign-off runs named in [runs/](runs/README.rst).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock setup, SS, 5% OCV | 1,111 ps, slack >= 0 | +220.8 ps (flow), func | final report |
+| Hold, SS and FF | slack >= 0, 8 ps uncertainty | +37.2 ps SS, +10.0 ps FF | final report |
+| Register clock setup, SS | 8,000 ps | met | final report |
+| Shift mode, 100 MHz | slack >= 0 | +4,485.7 ps setup, +10.0 ps hold | final report |
+| SLVT instances | 0 | 0 of the final netlist | `make slvt` |
+| Core clock insertion delay, registers and macros | <= 350 ps | 218.2 ps SS, 163.8 TT, 134.0 FF | `make clock-report` |
+| Core clock skew | <= 80 ps | 13.9 ps SS, 15.1 TT, 16.7 FF | `make clock-report` |
+| Compared data | >= 819.2 Gb/s | 921.7 Gb/s | bench `test=workload` |
+| Stop latency | <= 6 cycles | 5 cycles | bench `test=workload` |
+| Outline | 2:1 at 52% | 210.384 x 105.030 um die, 51.97% | floorplan log |
+| Scan | 16 chains within 10% | 736 to 737 flip-flops | `check_floorplan` |
+| Routing layers | M1 to M7 signals, M8 and M9 power | met | sign-off routing |
+| Router violations | 0 | 0 | detailed route and ECO |
+| Static IR drop | <= 3% per rail | see sign-off | sign-off ir |
+
+The design is **not signed off** yet. What stands open is listed in
+[signoff/pending](signoff/pending) with its figure.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, top `fce_top` |
+| `model/` | Reference model and the behavioural models of both memories |
+| `tb/` | Self-checking testbench, scan shift and four-state reset benches |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Floorplan, grid, scan, placement, clock tree, routing, ECO and finishing scripts |
+| `scripts/` | Technology set-up, SLVT count, clock report, floorplan check, GDS merge, bump sites |
+| `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
+| `signoff/` | Sign-off configuration, locked limits and open items |
+| `doc/` | Plan, interface specification, integration notes, design review |
+| `runs/` | Table of runs and a record of each run that decided something |
+
+## Use
+
+The flow needs the installed tools named in [tools/README.rst](tools/README.rst),
+OpenROAD, KLayout, Verilator and the `signoff` command, which is the project's
+sign-off.
+
+| Command | Does |
+|---|---|
+| `make ci` | The landing checks: sign-off's function checks, the flow through placement, equivalence of the placed netlist with the RTL, the SLVT count and sign-off's early check. It ends with a line `ci: N passed, N failed`. This is the test command. |
+| `make final gds` | The layout through routing, ECO and finishing, and the GDS |
+| `make handoff` | The hand-off views in `build/handoff` |
+| `make scan-sim`, `make xprop-sim` | Scan shift through every chain, four-state reset run |
+| `make clock-report` | Insertion delay and skew over every register and macro clock pin |
+| `make signoff` | Everything from a clean checkout, then the whole sign-off and the project's own checks |
+
+`build/` holds every result and is never committed.
