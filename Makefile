@@ -4,7 +4,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: all tech synth equiv equiv-synth slvt early floorplan place ci-flow ci clean FORCE
+.PHONY: all tech synth equiv equiv-synth slvt early floorplan place ci-flow ci signoff clean FORCE
 all: synth
 
 # Each stage hangs on a stamp that holds the hash of its inputs. The stamp is
@@ -88,10 +88,15 @@ include flow/backend.mk
 
 # scan shift and four-state reset simulations of a netlist
 include flow/checks.mk
+include flow/handoff.mk
 
 # the checks of every landing
 ci:
 	bash scripts/ci.sh
+
+# the whole build and sign-off
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf build/tech build/synth build/eq build/stamps

@@ -1,0 +1,45 @@
+#!/bin/bash
+# Builds the block from its sources to GDS, then runs the whole sign-off and the
+# project's own checks of the final layout. Each check's output is kept in
+# build/signoff_checks, and one summary line ends the run.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff_checks
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "signoff: $name"
+    if "$@" > "build/signoff_checks/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "signoff: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "signoff: $name FAILED in $((SECONDS - start)) s"
+        tail -n 25 "build/signoff_checks/$name.log"
+    fi
+}
+
+if ! make ci-flow final gds clock-report; then
+    echo "signoff: the layout did not reach GDS"
+    exit 1
+fi
+
+step sign-off signoff run signoff/fce.toml -j "${SIGNOFF_JOBS:-8}"
+step scan-shift make scan-sim SCAN_NETLIST=build/layout/final.v
+step reset-four-state make xprop-sim XPROP_NETLIST=build/layout/final.v
+step slvt make slvt SLVT_INPUTS=build/layout/final.v
+step clock make clock-report
+step floorplan make check-floorplan
+step handoff make handoff
+
+for name in "${failures[@]}"; do
+    echo "signoff: failed: $name"
+done
+echo "signoff: $passed passed, $failed failed"
+test $failed -eq 0
