@@ -310,6 +310,13 @@ the ``reg_clk`` logic and the ``fail_*`` port registers sit along the east edge.
    * - West
      - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
 
+The first synthesis gave 7,393 um2 of standard cells at four lanes. With the
+macros' 3,745 um2, 52% starting utilization asks for a core of 21,419 um2. A die
+of 210.384 x 105.030 um (2.003:1, the width rounded to the placement site and the
+height to whole rows) with a margin of 1.08 um all round gives a core of 208.224 x
+102.870 um. The lane slices are 52.056 um wide, and the macro columns stand at
+x = 1.08, 53.14, 105.19 and 157.25 um.
+
 Signals route on M1 to M7. Power straps use M8 and M9 over the M1 and M2 rails,
 with the block's supply pins on M9. M8 runs parallel to the rails and to the
 macros' M4 supply pins, so the M9 pitch is chosen so that every macro has VDD and
@@ -332,3 +339,12 @@ at build time. It gives every tool the technology LEF, the RVT and LVT cell LEF,
 GDS and Liberty views at SS, TT and FF, and the macros' views, and leaves out the
 SLVT and SRAM-threshold cells. The final netlist must hold no SLVT instance, which
 a project script counts.
+
+RTL freeze
+----------
+
+The RTL is frozen at the version that passed the nine testbench runs after the
+fix of the cut register-port read. The outline that 52% starting utilization
+gives stands with it: a die of 210.384 x 105.030 um (22,097 um2) and a core of
+208.224 x 102.870 um. Later RTL changes need a reason from a report, a review or
+a failing test, and the outline is kept.
