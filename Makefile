@@ -52,7 +52,7 @@ build/stamps/equiv-placed.sha256: FORCE
 	@$(call update_stamp,$(PLACED_NETLIST) design.json $(RTL_FILES) tools/equiv.yaml tools/drop_port.tcl,$(TOOL_VERSIONS))
 
 build/eq/placed/run.log: build/stamps/equiv-placed.sha256 $(PLACED_NETLIST)
-	$(call prove_equal,$(PLACED_NETLIST),build/eq/placed,)
+	$(call prove_equal,$(PLACED_NETLIST),build/eq/placed,build/synth/stages)
 
 build/stamps/equiv-synth.sha256: FORCE
 	@$(call update_stamp,build/synth/$(TOP).v design.json $(RTL_FILES) tools/equiv.yaml tools/drop_port.tcl,$(TOOL_VERSIONS))
