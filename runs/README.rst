@@ -68,6 +68,16 @@ Area is the standard-cell area at that stage.
      - 0
      - 0 router
      - 13,469
+     - 03_first_layout
+   * - Whole sign-off of that layout
+     - 4230725
+     - sign-off
+     - +231.4
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 9,625 (cells alone)
      - 05_signoff
 
 ``signoff.csv`` is written by the sign-off command's ``--record``.
