@@ -30,20 +30,24 @@ foreach x $lane_x {
     }
 }
 
-# Each slice holds four pairs of M9 straps, and the first pair of every slice lies over the
-# narrower register file, so that each macro is crossed by both nets.
-set m9_pitch [expr {$slice_width / 4}]
-set m9_width 1.6
-set m9_spacing 1.6
-set m9_offset 1.5
+# Each slice holds twelve pairs of M9 straps. The first strap of a slice starts 0.15 um inside
+# the macro column, so two straps of each net lie wholly over the register file, whose 14 mA
+# is the largest local load, and four over the SRAM. A strap that overhangs a macro edge loses
+# its macro vias. Straps of 1 um and wider need 1 um of space in the technology LEF, which
+# sets the width at 1.16 um.
+set m9_pitch [expr {$slice_width / 12}]
+set m9_width 1.16
+set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
+set m9_offset [expr {0.15 + $m9_width / 2}]
 
-# M8 runs along the rails, so a wide strap would hide the rails beneath it from M9. The M8
-# straps are therefore narrow and centred between two rails, clear of the rail vias.
+# M8 carries the current sideways from the bumps, so it fills every gap between two rails,
+# the nets alternating. A strap over a rail would cut that rail off from M9, and 0.12 um
+# keeps the rail vias' M8 pads 0.048 um clear of the straps.
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set m8_width 0.12
-set m8_pitch [expr {20 * $row_height}]
-set m8_spacing [expr {10 * $row_height - $m8_width}]
-set m8_offset [expr {1.5 * $row_height}]
+set m8_pitch [expr {2 * $row_height}]
+set m8_spacing [expr {$row_height - $m8_width}]
+set m8_offset [expr {$row_height / 2}]
 
 # core grid
 define_pdn_grid -name core_grid -voltage_domains Core -pins M9
@@ -65,12 +69,23 @@ add_pdn_stripe -grid upper_grid -layer M8 -width $m8_width -spacing $m8_spacing 
     -pitch $m8_pitch -offset $m8_offset -starts_with POWER
 add_pdn_connect -grid upper_grid -layers {M8 M9} -cut_pitch 0.114
 
-# macro grid
-# Single-column stacks here too: a stack as wide as the M9 strap leaves M7 pads wider
-# than the 0.64 um that the rule deck allows.
-define_pdn_grid -name macro_grid -voltage_domains Core -macro \
-    -cells {fakeram_256x64 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid macro_grid -layers {M4 M9} -max_columns 1 -cut_pitch 0.114
+# macro grids
+# The core M8 stops at the macro halo, so each macro gets M8 straps of its own in the gaps
+# between its M4 supply pins (pitch 0.768 um on the SRAM, 1.536 um on the register file).
+# Four cut columns keep the M7 pads of the macro stacks under the 0.64 um limit.
+define_pdn_grid -name ram_grid -voltage_domains Core -macro -cells fakeram_256x64 \
+    -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid ram_grid -layer M8 -width 0.16 -spacing 0.224 -pitch 0.768 -offset 0.24 \
+    -starts_with GROUND
+add_pdn_connect -grid ram_grid -layers {M4 M9} -max_columns 4 -cut_pitch 0.114
+add_pdn_connect -grid ram_grid -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name regfile_grid -voltage_domains Core -macro -cells fakeregfile_64x64 \
+    -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid regfile_grid -layer M8 -width 0.4 -spacing 0.368 -pitch 1.536 -offset 0.48 \
+    -starts_with GROUND
+add_pdn_connect -grid regfile_grid -layers {M4 M9} -max_columns 4 -cut_pitch 0.114
+add_pdn_connect -grid regfile_grid -layers {M8 M9} -cut_pitch 0.114
 
 pdngen -failed_via_report $layout_dir/2_pdn_failed_vias.rpt
 
