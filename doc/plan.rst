@@ -325,6 +325,17 @@ VSS crossings.
 Power and IR drop
 -----------------
 
+The grid has M1 and M2 rails along the rows. M8 fills every gap between two rails
+with a 0.12 um strap, the nets alternating, so that current can spread sideways
+from the bumps; a wider strap would cover a rail and cut it off from M9. Each
+lane slice carries twelve pairs of M9 straps, 1.16 um wide and lined up with the
+macro columns, so that the register file is crossed by two straps of each net and
+the log memory by four. The rails reach M9 through single-column via stacks at
+every crossing, which leave the signal tracks on M3 to M7 open. Over the macros,
+M8 straps lie between the macros' M4 supply pins, and the stacks from M4 to M9
+have four cut columns, the most that keeps their M7 pads within the deck's
+0.64 um.
+
 The static drop must stay at or under 3% of the supply on each rail at the typical
 corner, with 5 mW for each counter register file and 3 mW for each log memory.
 The analysis feeds each rail at the sites of the chip's bumps over the block,
