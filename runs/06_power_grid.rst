@@ -64,3 +64,20 @@ is M8 straps of about 0.23 um centred on the rails of their own net, which
 doubles the sideways metal again but needs the rail stacks placed by a script of
 our own, since the grid generator does not build them through a strap of the
 same net.
+
+The whole sign-off then ran on this layout and ended SIGNOFF OPEN, with 27 checks
+passing and the IR drop open:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 5.9864 % (at most 3), 41.9 mV at g_lane[0].u_counters.u_ram.u_macro (5.26, 30.336)
+         fail drop/VSS: 7.603 % (at most 3), 53.2 mV at g_lane[0].u_counters.u_ram.u_macro (5.26, 30.336)
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN fce (not signed off): 27 passed; open: ir
+
+Setup slack at SS is +221.3 ps, hold slack at FF +10.3 ps, clock latency
+218 ps with 22 ps of skew, power 82.1 mW, and 60,545 placed cells.
+

@@ -80,4 +80,15 @@ Area is the standard-cell area at that stage.
      - 9,625 (cells alone)
      - 05_signoff
 
+   * - New power grid, whole sign-off
+     - 1ac56b7
+     - sign-off
+     - +221.3
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 9,632 (cells alone)
+     - 06_power_grid
+
 ``signoff.csv`` is written by the sign-off command's ``--record``.

@@ -11,33 +11,35 @@ LVT cells only, at 900 MHz.
 
 ## Targets and results
 
-Sign-off ran whole on the layout of commit 4230725 (record
-[runs/05_signoff.rst](runs/05_signoff.rst)): 27 checks pass, and the static IR
-drop fails. Figures are sign-off's unless the source says otherwise.
+Sign-off ran whole on the layout of commit 1ac56b7 and ended **SIGNOFF OPEN**:
+27 checks pass, and the static IR drop, listed as open, fails (records
+[runs/05_signoff.rst](runs/05_signoff.rst) and
+[runs/06_power_grid.rst](runs/06_power_grid.rst); figures in
+[runs/signoff.csv](runs/signoff.csv)). Figures are sign-off's unless the source
+says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock setup, func, SS with 5% OCV | slack >= 0 at 1.111 ns | +231.4 ps (TT +334.3, FF +386.0) | sign-off slack |
-| Hold, func, SS and FF, 8 ps uncertainty | slack >= 0 | +36.9 ps SS, +10.2 ps FF | sign-off slack |
-| Shift mode at 100 MHz, SS | slack >= 0 | +4,479 ps setup, hold as func | sign-off slack |
+| Core clock setup, func, SS with 5% OCV | slack >= 0 at 1.111 ns | +221.3 ps (TT +355.5, FF +394.4) | sign-off slack |
+| Hold, func, SS and FF, 8 ps uncertainty | slack >= 0 | +35.2 ps SS, +10.3 ps FF | sign-off slack |
+| Shift mode at 100 MHz, SS | slack >= 0 | +4,477 ps setup, hold as func | sign-off slack |
 | SLVT instances | 0 | 0 in the final netlist | `make slvt` |
-| Core clock insertion delay, registers and macro pins | <= 350 ps | 218.2 ps SS, 163.8 TT, 134.0 FF | `make clock-report` |
-| Core clock skew, registers and macro pins | <= 80 ps | 13.9 ps SS, 15.1 TT, 16.7 FF | `make clock-report` |
+| Core clock insertion delay, registers and macro pins | <= 350 ps | 227.2 ps SS, 171.9 TT, 141.5 FF | `make clock-report` |
+| Core clock skew, registers and macro pins | <= 80 ps | 19.8 ps SS, 20.8 TT, 22.0 FF | `make clock-report` |
 | Compared data | >= 819.2 Gb/s | 921.7 Gb/s | bench `test=workload` |
 | Stop latency | <= 6 cycles | 5 cycles | bench `test=workload` |
 | Outline | 2:1 at 52% | 210.384 x 105.030 um die, 52.0% at the floorplan | floorplan log |
 | Scan | 16 chains within 10% | 736 to 737 flip-flops, shift simulation passes | `check_floorplan`, `make scan-sim` |
 | Routing layers | M1 to M7 signals, M8 and M9 power | met | sign-off routing |
 | Router violations, DRC, LVS | 0 | 0, 0 beyond stock, clean | sign-off routing, drc, lvs |
-| Static IR drop | <= 3% per rail | **29.7% VDD, 61.5% VSS** | sign-off ir |
-| Power on the workload, TT | estimate | 81.95 mW, 62.1 mW of it in the macros | sign-off power |
-| Placed cells | 52,000 to 56,000 planned | 60,462 | sign-off placement |
+| Static IR drop | <= 3% per rail | **6.0% VDD, 7.6% VSS** | sign-off ir |
+| Power on the workload, TT | estimate | 82.1 mW, 62.1 mW of it in the macros | sign-off power |
+| Placed cells | 52,000 to 56,000 planned | 60,545 | sign-off placement |
 
-The design is **not signed off**. The static IR drop fails: the grid's M8 straps
-are too narrow to spread the macros' current sideways from the bumps, and the
-grid is being redesigned. Open items stand in [signoff/pending](signoff/pending).
-Macro power and IR figures rest on the macros' typical-only views and are
-estimates.
+The design is **not signed off**. The static drop misses 3% at lane 0's
+register file, 45 um from the nearest VSS bump, after a grid redesign that took
+it from 61.5%. Open items stand in [signoff/pending](signoff/pending). Macro
+power and IR figures rest on the macros' typical-only views and are estimates.
 
 ## Layout of the repository
 
