@@ -168,6 +168,26 @@ The core clock's insertion delay must stay at or under 350 ps and its skew under
 80 ps, with the macros' clock pins counted. The tree is built from the clock pin at
 the middle of the south edge.
 
+Three changes follow the tree builder, each for a hold cause:
+
+- Each lane gate (an ICGx8DC after the change) drives the second level of its
+  gated branch itself, and the buffer that the builder put behind it is removed.
+  Without this the lane's registers, the S0 port registers among them, are the
+  latest in the block, about 10 ps after the mean arrival at FF, and every input
+  bit pays that in hold.
+- Each memory clock pin has a leaf buffer of its own, which is moved one level up
+  the tree, so that the memories are clocked about 20 ps (SS) or 13 ps (FF) before
+  the mean register arrival. The memories' typical-only views ask for 50 ps of hold
+  on every data, address and enable pin at every corner, and the earlier clock
+  gives most of it. The memories' read paths gain the same time, and their input
+  paths lose it from a large setup margin.
+- ``reg_clk``'s tree, about 100 ps at SS against about 240 ps for ``clk``, gets a
+  chain of BUFx4 at its root until the two mean arrivals at SS are within half a
+  buffer's delay. Shift mode times the two clocks in phase, and the crossings
+  between them then need no hold cells. In ``func`` the two clocks are
+  asynchronous and the chain changes only the insertion of ``reg_clk``, which
+  stays under the 350 ps limit.
+
 Crossings
 ---------
 

@@ -6,7 +6,7 @@ GDS_TECH_FILE ?= build/tech/klayout/asap7.lyt
 -include build/tech/tech.mk
 -include tools/backend.mk
 
-.PHONY: cts route eco final gds clock-report hold-report sync-check
+.PHONY: cts route eco final gds clock-report hold-report hold-check sync-check
 
 STAGE_INPUTS = flow/stage.tcl build/tech/tech.tcl constraints/fce_func.sdc constraints/fce_shift.sdc
 
@@ -25,18 +25,21 @@ $(LAYOUT_DIR)/5_cts.odb $(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/7_eco.odb $(LAYO
 
 # clock tree
 $(LAYOUT_DIR)/5_cts.sha256: $(LAYOUT_DIR)/4_place.odb FORCE
-	@$(call update_stamp,$(LAYOUT_DIR)/4_place.odb flow/cts.tcl $(STAGE_INPUTS),$(TOOL_VERSIONS) $(CTS_ARGS))
+	@$(call update_stamp,$(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/scan_chains.txt flow/cts.tcl flow/scan_order.tcl $(STAGE_INPUTS),$(TOOL_VERSIONS) $(CTS_ARGS) $(HOLD_REPAIR_ARGS))
 
 $(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/5_cts.sha256 $(LAYOUT_DIR)/4_place.odb
 	$(call backend_run,5_cts,flow/cts.tcl)
 	-CLOCK_DB=$@ CLOCK_SPEF=none $(PNR_RUN) scripts/clock_report.tcl > $(LAYOUT_DIR)/5_cts_clock.log 2>&1; \
 		grep -E '^(clock |corner|SS |TT |FF )|clock_report:' $(LAYOUT_DIR)/5_cts_clock.log
 
+# The clock tree stage orders the chains anew, by the tree's leaves.
+$(LAYOUT_DIR)/scan_chains_cts.txt: $(LAYOUT_DIR)/5_cts.odb
+
 cts: $(LAYOUT_DIR)/5_cts.odb
 
 # routing
 $(LAYOUT_DIR)/6_route.sha256: $(LAYOUT_DIR)/5_cts.odb FORCE
-	@$(call update_stamp,$(LAYOUT_DIR)/5_cts.odb flow/route.tcl $(STAGE_INPUTS),$(TOOL_VERSIONS))
+	@$(call update_stamp,$(LAYOUT_DIR)/5_cts.odb flow/route.tcl $(STAGE_INPUTS),$(TOOL_VERSIONS) $(HOLD_REPAIR_ARGS))
 
 $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/6_route.sha256 $(LAYOUT_DIR)/5_cts.odb
 	$(call backend_run,6_route,flow/route.tcl)
@@ -45,7 +48,7 @@ route: $(LAYOUT_DIR)/6_route.odb
 
 # engineering change on the routed design
 $(LAYOUT_DIR)/7_eco.sha256: $(LAYOUT_DIR)/6_route.odb FORCE
-	@$(call update_stamp,$(LAYOUT_DIR)/6_route.odb flow/eco.tcl $(STAGE_INPUTS),$(TOOL_VERSIONS))
+	@$(call update_stamp,$(LAYOUT_DIR)/6_route.odb flow/eco.tcl $(STAGE_INPUTS),$(TOOL_VERSIONS) $(HOLD_REPAIR_ARGS))
 
 $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/7_eco.sha256 $(LAYOUT_DIR)/6_route.odb
 	$(call backend_run,7_eco,flow/eco.tcl)
@@ -88,6 +91,16 @@ hold-report:
 	HOLD_DB=$(HOLD_DB) HOLD_REPORT=$(HOLD_DB:.odb=_hold.txt) $(PNR_RUN) scripts/hold_report.tcl \
 		> $(HOLD_DB:.odb=_hold.log) 2>&1 || { tail -n 5 $(HOLD_DB:.odb=_hold.log); exit 1; }
 	cat $(HOLD_DB:.odb=_hold.txt)
+
+# The project's own targets for the hold cells that repair adds and for the
+# placed instances without taps and macros, which sign-off does not bound.
+HOLD_MAX_ADDED := 2000
+HOLD_MAX_PLACED := 53500
+
+hold-check:
+	HOLD_DB=$(HOLD_DB) HOLD_REPORT=$(HOLD_DB:.odb=_hold.txt) HOLD_MAX_ADDED=$(HOLD_MAX_ADDED) \
+		HOLD_MAX_PLACED=$(HOLD_MAX_PLACED) $(PNR_RUN) scripts/hold_report.tcl > $(HOLD_DB:.odb=_hold.log) 2>&1; \
+		status=$$?; grep '^hold_report:' $(HOLD_DB:.odb=_hold.log); test $$status -eq 0
 
 # The constraints take hold off the first stage of each synchronizer, meant for the
 # crossing alone: every register that launches into such a stage must run on the

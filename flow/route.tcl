@@ -28,14 +28,14 @@ report_stage 6_groute_before
 
 # repair on global routes
 set setup_margin 10
-set hold_margin 10
+set hold_margin 0
 global_route -start_incremental
 repair_design
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 set delay_cells [get_lib_cells HB?xp67_ASAP7_75t_R]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 set_dont_use $delay_cells
 detailed_placement
 route_globally -end_incremental

@@ -22,6 +22,12 @@ foreach mode [dict keys $modes] {
 }
 set ::clock_tree_built 0
 
+# options of hold repair that only the router in use takes come from the tools include
+set hold_options {}
+if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+    set hold_options $::env(HOLD_REPAIR_ARGS)
+}
+
 # libraries, database and scenes
 proc open_stage {odb corners} {
     set files {}

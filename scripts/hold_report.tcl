@@ -364,4 +364,21 @@ if {$report_file ne ""} {
     puts -nonewline $out $text
     close $out
 }
-puts "hold_report: $hold_cells hold cells, [format %.2f $all_area] um2; [join [lmap entry $summary {format "%s %d" {*}[lrange $entry 0 1]}] {, }]; $placed placed instances"
+set added [expr {$hold_cells - $all_resized}]
+puts "hold_report: $hold_cells hold cells ($added added, $all_resized resized), [format %.2f $all_area] um2;\
+    [join [lmap entry $summary {format "%s %d" {*}[lrange $entry 0 1]}] {, }]; $logic_cells placed instances without taps and macros"
+
+# project targets
+set missed {}
+if {[info exists ::env(HOLD_MAX_ADDED)] && $added > $::env(HOLD_MAX_ADDED)} {
+    lappend missed "$added hold cells added, more than $::env(HOLD_MAX_ADDED)"
+}
+if {[info exists ::env(HOLD_MAX_PLACED)] && $logic_cells > $::env(HOLD_MAX_PLACED)} {
+    lappend missed "$logic_cells placed instances, more than $::env(HOLD_MAX_PLACED)"
+}
+foreach miss $missed {
+    puts "hold_report: FAIL $miss"
+}
+if {[llength $missed] > 0} {
+    exit 1
+}

@@ -36,11 +36,12 @@ step bump-sites bash -c "python3 scripts/bump_sites.py build/layout/final.def bu
 step sign-off signoff run signoff/fce.toml -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-}
 step lane-hold make lane-hold-sim
 step stop-latency make gate-sim GATE_NETLIST=build/layout/final.v
-step scan-shift make scan-sim SCAN_NETLIST=build/layout/final.v
+step scan-shift make scan-sim SCAN_NETLIST=build/layout/final.v SCAN_CHAINS=build/layout/scan_chains_cts.txt
 step reset-four-state make xprop-sim XPROP_NETLIST=build/layout/final.v
 step slvt make slvt SLVT_INPUTS=build/layout/final.v
 step clock make clock-report
 step synchronizers make sync-check
+step hold-cells make hold-check
 step floorplan make check-floorplan
 step handoff make handoff
 

@@ -32,6 +32,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# targets of release 1.1, below the limits
+[[goal]]
+figure = "cell_area_um2"
+max = 9050
+
+[[goal]]
+figure = "power_mw"
+max = 50.2
+
 [power]
 mode = "func"
 workload = "test=workload"
