@@ -250,7 +250,12 @@ Scan
 
 The design has full scan with synchronous resets and no asynchronous
 flip-flops. Sixteen chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, are stitched
-by location after global placement and balanced within 10%. In ``shift`` both clock
+by location after global placement and balanced within 10%. Once the clock tree
+is built, each chain is ordered anew so that the flip-flops on one leaf of the
+tree follow each other, leaves in the order in which the placed chain first met
+them. A hop within a leaf has no skew to pay for, and the hops between leaves fell
+from 4,582 to 773. The members of each chain, its last flip-flop and the
+``reg_clk`` tail behind the lockup latch stay as they were. In ``shift`` both clock
 ports carry the 100 MHz shift clock in phase. The ``func`` constraints hold
 ``scan_en`` at 0. In ``shift`` it is an input timed on the shift clock with the scan
 ports' 4.0 ns budget, so that gated registers stay timed and shift paths get hold
@@ -311,41 +316,40 @@ Floorplan
    * - Core at 52%
      - about 22,600 um2, about 213 x 106 um
 
-The first plan expected 52,000 to 56,000 placed instances. The layout holds
-57,044, since hold repair takes more cells than estimated:
+The first plan expected 52,000 to 56,000 placed instances. Release 1.0 held
+57,044, since hold repair took 4,912 cells. Release 1.1 takes them back at their
+causes and holds 52,337:
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
-     - Instances
+     - 1.0
+     - 1.1
    * - Synthesized logic, clock gates included
      - 34,055
+     - 34,053
    * - Scan flip-flops and the lockup latch
+     - 11,781
      - 11,781
    * - Port buffers
      - 2,299
+     - 2,299
    * - Other repair buffers
      - 3,162
+     - 3,199
    * - Hold cells added
      - 4,912
+     - 168
    * - Clock tree buffers
      - 519
+     - 521
    * - Tie cells
+     - 316
      - 316
    * - Taps and endcaps, not counted above
      - 2,910
-
-Most hold cells feed the S0 input registers (4,000 counting the resized port
-buffers). Their ports have a minimum input delay of 0 at the mean clock arrival,
-while the S0 registers, deep in each lane's gated branch, are clocked about 20 ps
-later, and 5% OCV adds about 20 ps more at SS, so each bit needs about 40 ps. The
-macros' typical-only views give every data, address and enable pin a 50 ps hold
-time at every corner (995 cells). Scan shift paths, from ``scan_in`` and between
-branches of the tree, take 547, and the crossings between the two clocks, timed
-in phase in shift mode, 213. Hold repair may use the kit's delay cells, so one
-cell stands for a chain of about three buffers, and it made 863 of the port
-and repair buffers into delay cells in place of adding more.
+     - 2,910
 
 The outline is a 2:1 rectangle with its long edges north and south, sized at 52%
 starting utilization from the synthesized netlist. The lanes are vertical slices
@@ -390,6 +394,31 @@ Signals route on M1 to M7. Power straps use M8 and M9 over the M1 and M2 rails,
 with the block's supply pins on M9. M8 runs parallel to the rails and to the
 macros' M4 supply pins, so the M9 pitch is chosen so that every macro has VDD and
 VSS crossings.
+
+Hold
+----
+
+Each input bit has a minimum input delay of 0 at the mean clock arrival, and its
+S0 register is clocked at about that mean, so the bit needs the hold time, the
+8 ps uncertainty and the OCV on the clock paths that the reference register and
+the S0 register don't share, about 30 ps at FF against 10 ps from port to D. One
+of the kit's delay cells (HB1 to HB4) in place of the port buffer gives it. The
+flow moves each input port buffer next to its register, since a delay cell drives
+no long wire, and steps it up through the delay cells until the bit meets the
+ECO's hold margin. Most bits take HB4, one cell per bit, and few need a second.
+
+The memories' views ask for 50 ps of hold at every corner, which the earlier
+memory clock gives (see Clocks). Shift paths between the two clocks need none once
+the ``reg_clk`` tree matches ``clk``, and the chain order by leaf leaves few hops
+that skew can break.
+
+Hold is repaired only where it misses before routing, since the estimates there
+are no closer to sign-off than the margin would be. The ECO on the extracted
+layout then repairs every end under 7 ps to 8 ps. Sign-off's extraction read hold
+at FF at most 4.95 ps lower than the flow's, endpoint by endpoint, on the routed
+layout of release 1.0, and at most 6.37 ps lower on a routed layout of this flow
+(median 0.8 ps lower on both), so an end at 7 ps by the flow holds at sign-off. A
+round of the ECO repeats where rerouting leaves an end under 7 ps.
 
 Power and IR drop
 -----------------
