@@ -17,7 +17,12 @@ Views
 
 ``make handoff`` builds the views into ``build/handoff``, reads each of them back
 against the netlist and the routed DEF, and counts SLVT cells in the netlist and
-the DEF. It stops on any difference.
+the DEF. It also times the delivered netlist, SPEF and each delivered SDC in a
+fresh timer and compares the worst setup and hold slack of every mode and corner
+with the sign-off report of the same layout (``HANDOFF_SIGNOFF``, by default
+``build/signoff/fce/report.json``). It stops on any difference, on a slack more
+than 2 ps from sign-off's, on a report of another layout, and on a delivered file
+that names a folder of the build machine.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +43,9 @@ the DEF. It stops on any difference.
    * - ``fce_top_SS.lib``, ``fce_top_TT.lib``, ``fce_top_FF.lib``
      - Timing models of the functional mode for chip timing and the chip clock
        tree, one written per corner in a session of its own.
+   * - ``fce_top_shift_SS.lib``, ``fce_top_shift_FF.lib``
+     - Timing models of the scan shift mode, with ``scan_en`` at 1 and the 100 MHz
+       shift clock on ``clk`` and ``reg_clk``, written like the functional ones.
    * - ``fce_top.v``
      - Scan-inserted netlist of the routed layout, for chip LVS, simulation and flat
        timing. It instantiates RVT and LVT cells and the two memory macros, whose
@@ -45,9 +53,14 @@ the DEF. It stops on any difference.
        ``model/fakeregfile_64x64.v``.
    * - ``fce_top.spef``
      - Parasitics of the routed layout, for flat timing at every corner.
-   * - ``fce_func.sdc``, ``fce_shift.sdc``
-     - Constraints of the two modes, for timing the block alone or flat inside the
-       chip.
+   * - ``fce_func_SS.sdc``, ``fce_func_TT.sdc``, ``fce_func_FF.sdc``,
+       ``fce_shift_SS.sdc``, ``fce_shift_TT.sdc``, ``fce_shift_FF.sdc``
+     - Constraints of each mode at each corner, for timing the block alone or flat
+       inside the chip. They are generated from the block's own constraints on the
+       routed layout and need no other file.
+   * - ``fce_top_scan_chains.txt``
+     - The 16 scan chains in shift order, from ``scan_in[c]`` to ``scan_out[c]``,
+       one instance a line, as the routed netlist has them.
    * - ``techsetup.tcl``
      - Builds the technology set-up from the installed kit: run
        ``tclsh techsetup.tcl DIR`` with ``FLOW_HOME`` set. It keeps the RVT and LVT
@@ -57,23 +70,51 @@ the DEF. It stops on any difference.
      - SHA-256 of each file
 
 The timing models include no derate and no clock uncertainty. They are written
-from the functional constraints without their ``set_timing_derate``,
+from the constraints of their mode without the ``set_timing_derate``,
 ``set_clock_uncertainty`` and ``set_driving_cell`` lines, so neither the block's
 5% OCV nor the 10% derate on the macros' typical-only views is in any arc, and the
 chip applies its own OCV and uncertainty to the block as to any other cell. Each
 model states this in its header. The models carry the corner's nominal voltage and
-temperature (SS 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C). Note that
-the models hold the functional mode only, with ``scan_en`` at 0, so shift is timed
-flat with the netlist, the SPEF and ``fce_shift.sdc``.
+temperature (SS 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C).
+
+Each model serves one mode, as the table below shows. The functional models are
+written with ``scan_en`` held at 0, the shift models with ``scan_en`` held at 1 and
+the 10 ns shift clock on both clock pins, so the chip's shift timing must hold
+``scan_en`` at 1 as well. Shift has models at SS and FF only, the corners at which
+the block is signed off. Shift at TT is timed flat with the netlist, the SPEF and
+``fce_shift_TT.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+   * - Functional
+     - ``fce_top_SS.lib``
+     - ``fce_top_TT.lib``
+     - ``fce_top_FF.lib``
+   * - Shift
+     - ``fce_top_shift_SS.lib``
+     - flat timing only
+     - ``fce_top_shift_FF.lib``
 
 One SPEF serves all three corners. ASAP7 has a single set of extraction rules, with
-no corner variants, so every corner's extraction gives the same file. The build
-compares the final stage's three files and stops if they differ. A flat timing run
-reads ``fce_top.spef`` once for each corner.
+no corner variants, so every corner's extraction gives the same file. The file is
+extracted from the routed DEF by OpenROAD with the kit's rules, as sign-off
+extracts. The router's own extraction, which the flow times with, reads about 9%
+more capacitance, and its setup slack at SS came 11 ps under sign-off's. A flat
+timing run reads ``fce_top.spef`` once for each corner.
 
-Both SDC files source the sign-off tool's SDC helper, which refers every port delay
-to the register whose clock latency is nearest the mean. A flow that lacks the
-helper must give the same reference with ``-reference_pin``.
+The delivered SDC files stand alone. The block's own constraints refer every port
+delay to the register whose clock arrival is nearest the mean arrival of its
+clock, which the layout decides and which differs between corners. The hand-off
+writes that register's clock pin into every ``set_input_delay`` and
+``set_output_delay`` as ``-reference_pin``, one file per mode and corner, and sets
+every clock propagated. A chip flow reads the file of the corner that it times
+with ``fce_top.v``, ``fce_top.spef`` and the corner's cell and macro Liberty. The
+first line of each file names the script and the constraints that it comes from.
 
 Pins
 ----
@@ -154,7 +195,11 @@ figures assume the pin is driven as by a ``BUFx2_ASAP7_75t_R``.
 ``reg_clk`` (125 MHz) is asynchronous to ``clk`` in the functional mode, and every
 crossing between the two is inside the block, so the chip may declare the two
 clocks asynchronous. In the shift mode both pins must carry one shift clock in
-phase.
+phase. The ``reg_clk`` tree has a chain of buffers at its root that brings its
+insertion to that of ``clk`` (means within 8 ps at every corner), and the worst
+hold between the two clocks in shift is +13.3 ps at FF. The chip must therefore
+deliver the two shift clocks to the pins within 13 ps of each other, less its own
+uncertainty.
 
 .. list-table:: Clock insertion delay and skew in ps, layout of commit 1d958b8
    :header-rows: 1
@@ -203,8 +248,13 @@ figures of ``clk``. The limits are 350 ps of insertion and 80 ps of skew.
 Port budgets
 ------------
 
-Every input is captured in a register next to its pin, and every output is driven
-by a register. A budget is the external delay that the block's constraints allow,
+Every input is captured in a register, and every output is driven by a register.
+Each data input (``rd_valid``, ``rd_tag``, ``rd_data``, ``exp_data``) and each
+``scan_in`` drives a wire from its pin to a delay cell beside its register, which
+gives the bit the hold that its minimum delay of 0 asks for. The pin's load is
+that wire and the cell's input, and the chip must check antennas on its own wire
+into these pins together with the block's, since the block's wire ends on one
+small gate. A budget is the external delay that the block's constraints allow,
 counted from the clock edge at the block's registers, at their mean arrival. The
 chip's path from a launching register to an input pin must arrive within the input
 budget, and its path from an output pin to a capturing register, with that
@@ -332,15 +382,16 @@ The block has 16 scan chains from ``scan_in[c]`` to ``scan_out[c]``, whose lengt
 differ by one flip-flop at most. Every flip-flop is a scan flip-flop, every reset is
 synchronous, and the clock gates take ``scan_en`` as their test enable, so every
 register shifts. Chains take strips of flip-flops of equal count from west to
-east, chain 0 at the west, and each chain snakes through bands 2 um high from
-south to north. Chain 15, at the east edge, ends with the 88 ``reg_clk``
+east, chain 0 at the west. After the clock tree is built, the flip-flops of each
+chain that share a leaf of the tree follow each other, so the order is no longer
+one of location. ``fce_top_scan_chains.txt`` gives it. Chain 15, at the east edge, ends with the 88 ``reg_clk``
 flip-flops behind the lockup latch ``scan_lockup``, a latch that is transparent
 while ``clk`` is low.
 
 ASAP7's scan flip-flop has only an inverted output, so every stage inverts the
 shifted bit and a chain of odd length delivers the complement of what entered it.
 The lockup latch does not invert. The pattern tool must take the chain order and
-the inversion from the netlist, as both follow the layout.
+the inversion from the netlist or the chain list, as both follow the layout.
 
 In functional operation ``scan_en`` must be held at 0. In the shift mode it is an
 input timed like the other scan ports, with 4.0 ns of budget on the 100 MHz shift

@@ -1,48 +1,74 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_SHIFT_CORNERS := SS FF
+HANDOFF_MODES := func shift
+HANDOFF_SIGNOFF := build/signoff/fce/report.json
 
-HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib)
+HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) \
+	$(HANDOFF_SHIFT_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_shift_%.lib)
 HANDOFF_SPEF := $(HANDOFF_DIR)/$(TOP).spef
-HANDOFF_SDCS := $(HANDOFF_DIR)/fce_func.sdc $(HANDOFF_DIR)/fce_shift.sdc
+HANDOFF_SCENES := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%))
+HANDOFF_SDCS := $(HANDOFF_SCENES:%=$(HANDOFF_DIR)/fce_%.sdc)
 HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
-	$(HANDOFF_LIBS) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_DIR)/techsetup.tcl
-HANDOFF_CHECKS := $(HANDOFF_WORK)/slvt.log $(HANDOFF_WORK)/handoff_check.log $(HANDOFF_WORK)/handoff_gds.log
+	$(HANDOFF_LIBS) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_DIR)/techsetup.tcl \
+	$(HANDOFF_DIR)/$(TOP)_scan_chains.txt
+HANDOFF_CHECKS := $(HANDOFF_WORK)/slvt.log $(HANDOFF_WORK)/handoff_check.log $(HANDOFF_WORK)/handoff_gds.log \
+	$(HANDOFF_SCENES:%=$(HANDOFF_WORK)/timing_%.log)
 
 .PHONY: handoff
 
-# netlist, layout and parasitics come out of the final stage
-$(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.def $(HANDOFF_CORNERS:%=$(LAYOUT_DIR)/final_%.spef): $(LAYOUT_DIR)/final.odb
+# netlist and layout come out of the final stage
+$(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.odb
 
-# ASAP7 has one set of extraction rules, so the final stage writes the same
-# parasitics for every corner. One file is delivered, and a difference between
-# the corners' files stops the build, since the views would then disagree.
-$(HANDOFF_SPEF): $(HANDOFF_CORNERS:%=$(LAYOUT_DIR)/final_%.spef)
+# The delivered parasitics come from OpenROAD's extractor on the routed DEF. The
+# router's own extraction read 9% more capacitance and took 11 ps from setup at
+# SS against sign-off. ASAP7 has one set of extraction rules, so one file serves
+# every corner.
+$(HANDOFF_SPEF): $(LAYOUT_DIR)/final.def flow/handoff_spef.tcl build/tech/tech.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_SPEF=$@ LAYOUT_DIR=$(LAYOUT_DIR) openroad -no_init -no_splash -threads 4 -exit flow/handoff_spef.tcl \
+		> $(HANDOFF_WORK)/handoff_spef.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/handoff_spef.log; exit 1; }
+	grep '^handoff:' $(HANDOFF_WORK)/handoff_spef.log
+
+# scan chains in the order of the final netlist
+$(HANDOFF_DIR)/$(TOP)_scan_chains.txt: $(LAYOUT_DIR)/scan_chains_cts.txt
 	mkdir -p $(@D)
-	for other in $(filter-out $<,$^); do cmp $< $$other || exit 1; done
 	cp $< $@
 
 # timing views and abstract
 HANDOFF_SESSION_INPUTS = $(LAYOUT_DIR)/final.odb $(HANDOFF_SPEF) flow/handoff.tcl flow/stage.tcl \
-	build/tech/tech.tcl constraints/fce_func.sdc
+	build/tech/tech.tcl constraints/fce_func.sdc constraints/fce_shift.sdc
 
-$(HANDOFF_LIBS) $(HANDOFF_DIR)/$(TOP).lef: private LAYOUT_THREADS = 4
+$(HANDOFF_LIBS) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDCS): private LAYOUT_THREADS = 4
 
-# $(call handoff_session,CORNER): one corner's session and its log
+# $(call handoff_session,SCRIPT,MODE,CORNER): one mode and corner in a session and its log
 define handoff_session
 mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-HANDOFF_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SPEF=$(HANDOFF_SPEF) \
-	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) $(PNR_RUN) flow/handoff.tcl \
-	> $(HANDOFF_WORK)/handoff_$(1).log 2>&1 || { tail -n 30 $(HANDOFF_WORK)/handoff_$(1).log; exit 1; }
-grep '^handoff:' $(HANDOFF_WORK)/handoff_$(1).log
+HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_DIR)/fce_$(2)_$(3).sdc \
+	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) $(PNR_RUN) flow/$(1).tcl \
+	> $(HANDOFF_WORK)/$(1)_$(2)_$(3).log 2>&1 || { tail -n 30 $(HANDOFF_WORK)/$(1)_$(2)_$(3).log; exit 1; }
+grep '^handoff:' $(HANDOFF_WORK)/$(1)_$(2)_$(3).log
 endef
 
-# The abstract does not depend on the corner and is written in the SS session.
+# The abstract does not depend on the corner and is written in the functional SS session.
 $(HANDOFF_DIR)/$(TOP)_SS.lib $(HANDOFF_DIR)/$(TOP).lef &: $(HANDOFF_SESSION_INPUTS)
-	$(call handoff_session,SS)
+	$(call handoff_session,handoff,func,SS)
+
+$(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(HANDOFF_SESSION_INPUTS)
+	$(call handoff_session,handoff,shift,$*)
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_SESSION_INPUTS)
-	$(call handoff_session,$*)
+	$(call handoff_session,handoff,func,$*)
+
+# constraints
+# Each mode and corner gets its own file, generated from the committed SDC on the
+# final layout. Every port delay names the register nearest the mean clock
+# arrival at that corner as its reference pin.
+$(HANDOFF_DIR)/fce_%.sdc: $(LAYOUT_DIR)/final.odb $(HANDOFF_SPEF) flow/handoff_sdc.tcl flow/stage.tcl \
+		build/tech/tech.tcl constraints/fce_func.sdc constraints/fce_shift.sdc
+	$(call handoff_session,handoff_sdc,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
 
 # copies
 $(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
@@ -53,19 +79,17 @@ $(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_DIR)/final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-
+# The script's default output folder is the repository's own build folder, so
+# the delivered copy defaults to a tech folder beside the caller.
 $(HANDOFF_DIR)/techsetup.tcl: scripts/techsetup.tcl
 	mkdir -p $(@D)
-	cp $< $@
+	sed -e 's|"build/tech"|"tech"|' -e 's|scripts/techsetup.tcl|techsetup.tcl|' $< > $@
 
 # $(call handoff_verdict,COMMAND): runs a check into $@.new, prints its
 # verdict lines, and keeps the log only when the check passes
 define handoff_verdict
 mkdir -p $(@D)
-$(1) > $@.new 2>&1; status=$$?; grep -E '^(handoff_check|count_slvt|instances|slvt_instances)' $@.new; \
+$(1) > $@.new 2>&1; status=$$?; grep -E '^(handoff_check|handoff_timing|count_slvt|instances|slvt_instances)' $@.new; \
 	if [ $$status -eq 0 ]; then mv $@.new $@; else echo "$@: FAIL, the log is $@.new"; exit 1; fi
 endef
 
@@ -75,10 +99,19 @@ $(HANDOFF_WORK)/slvt.log: $(HANDOFF_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def script
 		echo "count_slvt: $$design"; tclsh scripts/count_slvt.tcl $$design || exit 1; done ))
 
 # read-back of every view against the netlist and the routed DEF
-$(HANDOFF_WORK)/handoff_check.log: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(TOP).v \
-		$(HANDOFF_SPEF) $(LAYOUT_DIR)/final.def flow/handoff_check.tcl build/tech/tech.tcl
+$(HANDOFF_WORK)/handoff_check.log: $(HANDOFF_FILES) $(LAYOUT_DIR)/final.def flow/handoff_check.tcl build/tech/tech.tcl
 	$(call handoff_verdict,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(TOP) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+		HANDOFF_SHIFT_CORNERS="$(HANDOFF_SHIFT_CORNERS)" HANDOFF_FILES="$(notdir $(HANDOFF_FILES))" \
 		HANDOFF_DEF=$(LAYOUT_DIR)/final.def openroad -no_init -no_splash -exit flow/handoff_check.tcl)
+
+# Each delivered SDC is read with the delivered netlist and SPEF alone, in a fresh
+# timer, and its worst setup and hold must be sign-off's, within 2 ps. The sign-off
+# report must be of the same routed DEF.
+$(HANDOFF_WORK)/timing_%.log: $(HANDOFF_DIR)/fce_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) $(wildcard $(HANDOFF_SIGNOFF)) \
+		$(LAYOUT_DIR)/final.def flow/handoff_timing.tcl build/tech/tech.tcl
+	$(call handoff_verdict,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(TOP) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
+		HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) \
+		HANDOFF_DEF=$(LAYOUT_DIR)/final.def sta -no_init -exit flow/handoff_timing.tcl)
 
 $(HANDOFF_WORK)/handoff_gds.log: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def \
 		scripts/handoff_gds.py

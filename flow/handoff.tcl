@@ -1,6 +1,7 @@
 source flow/stage.tcl
 
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 set handoff_dir build/handoff
 if {[info exists ::env(HANDOFF_DIR)]} {
     set handoff_dir $::env(HANDOFF_DIR)
@@ -11,12 +12,13 @@ if {[info exists ::env(HANDOFF_WORK)]} {
 }
 file mkdir $handoff_dir $work_dir
 
-# functional constraints for the timing model
+# constraints for the timing model
 # The next level applies its own drivers, derates and uncertainty. A driving cell is
 # counted into every arc from its port, the clock port's included, and the block's
 # derates and uncertainty would be counted a second time, so those lines are left out.
 set left_out {set_driving_cell set_timing_derate set_clock_uncertainty}
-set in [open [dict get $modes func]]
+set sdc_source [dict get $modes $mode]
+set in [open $sdc_source]
 set lines [split [read $in] \n]
 close $in
 set kept {}
@@ -34,11 +36,17 @@ foreach line $lines {
     }
     lappend kept $line
 }
-set func_sdc $work_dir/fce_func_$corner.sdc
-set out [open $func_sdc w]
-puts -nonewline $out [join $kept \n]
+
+# The shift model is of the shift itself, so scan enable is held high and the
+# clock gates pass the shift clock.
+if {$mode eq "shift"} {
+    lappend kept "set_case_analysis 1 \[get_ports scan_en\]"
+}
+set model_sdc $work_dir/model_${mode}_$corner.sdc
+set out [open $model_sdc w]
+puts $out [join $kept \n]
 close $out
-set modes [dict create func $func_sdc]
+set modes [dict create $mode $model_sdc]
 
 # one corner with its parasitics
 # Each corner is written in a session of its own, because with several corners
@@ -53,15 +61,21 @@ read_spef $spef
 read_constraints
 
 set top [[ord::get_db_block] getName]
-set scene func_[string tolower $corner]
-puts "handoff: $corner setup wns [format %.1f [worst_slack -max -scene $scene]]\
+set scene ${mode}_[string tolower $corner]
+puts "handoff: $mode $corner setup wns [format %.1f [worst_slack -max -scene $scene]]\
     hold wns [format %.1f [worst_slack -min -scene $scene]] without derates and uncertainty"
 
 # timing view
 # The model is written in the work folder and reaches the hand-off only once complete.
-set raw_file $work_dir/${top}_${corner}_raw.lib
-set lib_file $handoff_dir/${top}_$corner.lib
-write_timing_model -scene $scene -library_name ${top}_$corner -cell_name $top $raw_file
+set library ${top}_$corner
+set described "functional mode, scan_en at 0"
+if {$mode ne "func"} {
+    set library ${top}_${mode}_$corner
+    set described "shift mode, scan_en at 1"
+}
+set raw_file $work_dir/${library}_raw.lib
+set lib_file $handoff_dir/$library.lib
+write_timing_model -scene $scene -library_name $library -cell_name $top $raw_file
 
 # The writer gives every model 0.70 V and 25 C whatever the corner, so the corner's
 # own nominal conditions are taken from its cell library.
@@ -80,11 +94,14 @@ set in [open $raw_file]
 set model [read $in]
 close $in
 set counts [join [lmap command $left_out {format "%s (%d)" $command [dict get $removed $command]}] ", "]
+set clocks [join [lmap clock [all_clocks] {format "%s period %g ps" [get_name $clock] [get_property $clock period]}] ", "]
 set header [string map [list @TOP@ $top @CORNER@ $corner @VOLTAGE@ $nominal(nom_voltage) \
-    @TEMPERATURE@ $nominal(nom_temperature) @SPEF@ [file tail $spef] @COUNTS@ $counts] {/*
- * @TOP@ timing model at the @CORNER@ corner (@VOLTAGE@ V, @TEMPERATURE@ C), functional mode.
+    @TEMPERATURE@ $nominal(nom_temperature) @SPEF@ [file tail $spef] @COUNTS@ $counts \
+    @MODE@ $described @SDC@ [file tail $sdc_source] @CLOCKS@ $clocks] {/*
+ * @TOP@ timing model at the @CORNER@ corner (@VOLTAGE@ V, @TEMPERATURE@ C), @MODE@.
+ * Clocks: @CLOCKS@.
  * Written from the routed layout with the parasitics of @SPEF@, which serve every
- * corner, and from the functional constraints less these lines:
+ * corner, and from the constraints of @SDC@ less these lines:
  * @COUNTS@.
  *
  * Derates: none. No arc includes the block's on-chip variation derate, the derate on
@@ -100,7 +117,7 @@ foreach {pattern value} [list \
     {(\n\s*nom_voltage\s*:\s*)[^;]*;} "$nominal(nom_voltage);" \
     {(\n\s*nom_temperature\s*:\s*)[^;]*;} "$nominal(nom_temperature);" \
     {(\n\s*voltage_map\s*\(\s*"?VDD"?\s*,\s*)[^)]*\);} "$nominal(nom_voltage));" \
-    {(\n\s*comment\s*:\s*)"";} "\"$top at $corner, functional mode, without derates or clock uncertainty\";"] {
+    {(\n\s*comment\s*:\s*)"";} "\"$top at $corner, $described, without derates or clock uncertainty\";"] {
     if {![regsub $pattern $model "\\1$value" model]} {
         error "handoff: $raw_file lacks the attribute that $pattern names"
     }
@@ -115,7 +132,7 @@ puts -nonewline $out $model
 close $out
 puts "handoff: wrote $lib_file at $nominal(nom_voltage) V and $nominal(nom_temperature) C, left out $counts"
 
-if {$corner ne "SS"} {
+if {$corner ne "SS" || $mode ne "func"} {
     exit
 }
 

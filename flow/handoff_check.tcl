@@ -3,6 +3,8 @@ source build/tech/tech.tcl
 set handoff_dir $::env(HANDOFF_DIR)
 set top $::env(HANDOFF_TOP)
 set corners $::env(HANDOFF_CORNERS)
+set shift_corners $::env(HANDOFF_SHIFT_CORNERS)
+set delivered $::env(HANDOFF_FILES)
 set def_file $::env(HANDOFF_DEF)
 set failures 0
 
@@ -359,23 +361,30 @@ if {$clock_x eq "" || abs($clock_x - $middle) > 0.1} {
 }
 
 # timing views
+set models {}
 foreach corner $corners {
-    set lib_file $handoff_dir/${top}_$corner.lib
+    lappend models ${top}_$corner $corner "functional mode"
+}
+foreach corner $shift_corners {
+    lappend models ${top}_shift_$corner $corner "shift mode"
+}
+foreach {library corner described} $models {
+    set lib_file $handoff_dir/$library.lib
     if {[catch {read_liberty $lib_file} message]} {
         fail "$lib_file does not load: $message"
         continue
     }
-    if {[llength [get_lib_cells -quiet ${top}_$corner/$top]] == 0} {
+    if {[llength [get_lib_cells -quiet $library/$top]] == 0} {
         fail "$lib_file holds no cell $top"
         continue
     }
     set found [dict create]
-    foreach pin [get_lib_pins ${top}_$corner/$top/*] {
+    foreach pin [get_lib_pins $library/$top/*] {
         if {![$pin is_bus]} {
             dict set found [get_property $pin name] [get_property $pin direction]
         }
     }
-    compare_ports ${top}_$corner.lib $found
+    compare_ports $library.lib $found
 
     # nominal conditions of the corner's cell library
     set model_head [string range [read_text $lib_file] 0 20000]
@@ -386,8 +395,11 @@ foreach corner $corners {
         set pattern "\\m$attribute\\s*:\\s*(\[-0-9.eE+\]+)\\s*;"
         if {![regexp $pattern $model_head -> model_value] || ![regexp $pattern $kit_head -> kit_value] \
                 || $model_value != $kit_value} {
-            fail "${top}_$corner.lib does not have the $corner cell library's $attribute"
+            fail "$library.lib does not have the $corner cell library's $attribute"
         }
+    }
+    if {![regexp "\\mcomment\\s*:\\s*\"\[^\"\]*$described" $model_head]} {
+        fail "$library.lib does not say that it models the $described"
     }
 }
 
@@ -419,6 +431,28 @@ if {$design ne $top} {
     fail "$top.spef is written for the design '$design'"
 }
 compare_ports $top.spef $found
+
+# paths of this machine
+# Every delivered file, the GDS included, is searched as bytes.
+set tainted 0
+foreach file $delivered {
+    set in [open $handoff_dir/$file rb]
+    set text [read $in]
+    close $in
+    set found {}
+    foreach fragment {/opt/ /work/ /var/ build/} {
+        if {[string first $fragment $text] >= 0} {
+            lappend found $fragment
+        }
+    }
+    if {[llength $found] > 0} {
+        fail "$file holds the paths [join $found {, }]"
+        incr tainted
+    }
+}
+if {$tainted == 0} {
+    puts "handoff_check: the [llength $delivered] delivered files hold no path of the build machine"
+}
 
 if {$failures > 0} {
     puts "handoff_check: FAIL $failures findings"
