@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases through
 it and reported only faults that they could show. A second review of the plan
-later added the cases SR-1 to SR-4, and a review of the changed macro placement
-and power grid the cases FR-1 to FR-3. Each fix below is in the specification, and
+later added the cases SR-1 to SR-4, a review of the changed macro placement
+and power grid the cases FR-1 to FR-3, and a review of the changed clock tree,
+chain order and hold margins of release 1.1 the cases CR-1 to CR-12. Each fix below is in the specification, and
 each case has the test or run that covers it. Runs are named as the testbench's
 ``+test=`` values.
 
@@ -186,3 +187,110 @@ each case has the test or run that covers it. Runs are named as the testbench's
        the first 0.271 um inside the core, and the counts of straps over each
        memory as built.
      - the grid stage's DEF
+   * - CR-1
+     - Moving the memory clock one level up gives about 13 ps at FF against the
+       views' 50 ps of hold, so several hundred memory input pins could still need
+       hold cells.
+     - medium
+     - None needed. The launching register's clock-to-output and wire give the
+       rest: before the change 509 memory input ends were under 10 ps at FF, after
+       it 56, none negative. The hold report counts 96 cells on memory inputs
+       (995 in 1.0), and their worst hold at FF is +8.5 ps by the flow.
+     - ``make hold-check`` and sign-off ``slack`` (hold, func, FF), in the run record
+       Hold cells taken back at their causes
+   * - CR-2
+     - With the memories early, the skew over registers and memory pins could pass
+       80 ps at some corner.
+     - medium
+     - None needed. Skew is 47.8 ps at SS, 37.7 at TT and 32.5 at FF, the earliest
+       sink a memory pin, the latest a matrix register; insertion is at most
+       250.3 ps.
+     - ``make clock-report`` and sign-off ``clocks``
+   * - CR-3
+     - A lane gate that drives its branch's second level may break the clock slew
+       or capacitance limit, and a later repair may buffer the net again.
+     - medium
+     - None needed. The gate outputs carry 18 to 26 fF with a slew of 38 to 47 ps
+       at SS, and the final database still has each gate driving its four or five
+       second-level buffers.
+     - sign-off ``electrical`` and ``slack`` (gating checks), a query of the final
+       database
+   * - CR-4
+     - The port budgets count from a register near the mean arrival, which moves
+       with the lane registers. Output ports could lose setup, and input hold could
+       lose what one corner's mean differs from another's.
+     - medium
+     - None needed. The reference is chosen at every corner by sign-off's and the
+       flow's SDC helper after each tree change. The ``fail_*`` outputs keep
+       +252.3 ps of setup at SS and +45.9 ps of hold at FF.
+     - sign-off ``clocks`` (port skew) and ``slack``
+   * - CR-5
+     - A bit whose S0 register sits on a late leaf needs more than an HB4, and an
+       HB4 at SS slows ``exp_data``, which has the tighter budget.
+     - medium
+     - A bit that HB4 does not serve gets one more cell from the ECO (105 of the
+       input bits). ``exp_data`` keeps +279.1 ps of setup at SS, ``rd_data``
+       +360.5 ps.
+     - ``make hold-report``, sign-off ``slack``
+   * - CR-6
+     - With the port buffer next to its register, the chip drives the wire from the
+       pin to the register, which raises the pin capacitance, the slew at the
+       delay cell and the antenna exposure.
+     - medium
+     - The integration notes give the larger pin load and tell the chip to check
+       antennas across the block's input pins. ``scan_en`` keeps its buffer tree:
+       only ports whose buffer feeds one or two register data or scan inputs move.
+       The block's own slew and antenna checks pass with the specification's
+       driver.
+     - sign-off ``electrical`` and ``antenna``, the pin capacitance in the timing
+       models
+   * - CR-7
+     - The chain order after the tree changes each flip-flop's position and
+       inversion, so a scan description from scan insertion would be wrong, and
+       nothing checks the edits after the tree for function.
+     - high
+     - The hand-off delivers the chain list that the clock tree stage writes. The
+       scan shift run flushes every chain of the final netlist with that list, and
+       sign-off proves the final netlist equal to the synthesized one and the RTL
+       with ``scan_en`` at 0.
+     - ``make scan-sim`` on the final netlist, sign-off ``equiv`` and ``rtl``
+   * - CR-8
+     - The 773 hops between leaves, from gated to free branches, could miss hold at
+       FF in shift.
+     - medium
+     - None needed. The worst SI hold in shift is +8.2 ps at FF and +36.9 ps at SS
+       by the flow, with 48 hold cells on scan paths (547 in 1.0).
+     - sign-off ``slack`` (hold, shift), ``make hold-report``
+   * - CR-9
+     - ``reg_clk`` is matched to ``clk`` at SS only, and the two trees share nothing,
+       so the shift paths between them could miss hold at FF; nothing bounds the
+       chip's skew between the two clock pins in shift.
+     - medium
+     - The mean arrivals differ by 7.6 ps at SS, 6.4 at TT and 3.8 at FF. The worst
+       shift hold between the clocks is +13.3 ps at FF. The integration notes bound
+       the skew between the two clock pins in shift by that figure.
+     - sign-off ``slack`` (hold, shift), integration notes
+   * - CR-10
+     - The root chain adds about 140 ps to ``reg_clk``, which could break hold at
+       the register-port inputs or the crossing bounds.
+     - low
+     - None needed. The register-port budgets count from ``reg_clk``'s own mean
+       arrival, and the crossing bounds ignore clock latency. The register-port
+       inputs keep +8.3 ps of hold at FF, the crossings +691.0 ps of setup at SS.
+       The timing models carry the new insertion.
+     - sign-off ``slack`` and ``constrained``
+   * - CR-11
+     - Memory input paths lose about 20 ps of setup at SS.
+     - low
+     - None needed. The memory inputs keep +387.8 ps of setup at SS, the read
+       paths +309.4 ps.
+     - sign-off ``slack`` (setup, func, SS)
+   * - CR-12
+     - The ECO's hold floor rested on one comparison of a different layout, and
+       the ends at the floor are new kinds of path.
+     - high
+     - The comparison was repeated on a routed layout of this flow: sign-off read
+       hold at FF up to 6.37 ps lower than the flow (4.16 ps on the 579 ends under
+       10 ps). The floor rose from 5 to 7 ps and the margin from 6 to 8 ps.
+     - ``scripts/hold_correlation.tcl``, in the run record Hold cells taken back at
+       their causes; sign-off ``slack``

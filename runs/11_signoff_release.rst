@@ -76,4 +76,4 @@ clone at commit 0fc85cf, which adds only the records above, on the same build:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS fce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its figures equal the first run's. The commit is tagged ``v1.0``.
+Its figures equal the first run's. Release 1.0 is that commit, 0fc85cf.

@@ -54,7 +54,7 @@ timed on their typical-only views with a 10% derate.
 
 ## Release 1.0
 
-Laager-FCE 1.0 is commit 0fc85cf, tagged `v1.0`. It was built by `make signoff`
+Laager-FCE 1.0 is commit 0fc85cf. It was built by `make signoff`
 from a clean clone of commit 1d958b8, which ended SIGNOFF PASS with every project
 check passing. Commit 0fc85cf adds only the records of that run (the recorded
 figures, the run record, the pictures and the documents' figures), so its build
