@@ -197,11 +197,12 @@ crossing between the two is inside the block, so the chip may declare the two
 clocks asynchronous. In the shift mode both pins must carry one shift clock in
 phase. The ``reg_clk`` tree has a chain of buffers at its root that brings its
 insertion to that of ``clk`` (means within 8 ps at every corner), and the worst
-hold between the two clocks in shift is +13.3 ps at FF. The chip must therefore
+hold between the two clocks in shift is +13.3 ps at FF by the flow's timing of the
+layout of commit 244cfd9. The chip must therefore
 deliver the two shift clocks to the pins within 13 ps of each other, less its own
 uncertainty.
 
-.. list-table:: Clock insertion delay and skew in ps, layout of commit 1d958b8
+.. list-table:: Clock insertion delay and skew in ps, layout of commit 244cfd9
    :header-rows: 1
 
    * - Clock and corner
@@ -210,38 +211,40 @@ uncertainty.
      - Latest sink
      - Skew
    * - ``clk`` SS
-     - 226.1
-     - 234.7
-     - 246.2
-     - 20.1
+     - 202.5
+     - 231.2
+     - 250.3
+     - 47.8
    * - ``clk`` TT
-     - 166.6
-     - 175.0
-     - 184.6
-     - 18.1
+     - 150.5
+     - 171.8
+     - 188.2
+     - 37.7
    * - ``clk`` FF
-     - 133.0
-     - 141.8
-     - 150.7
-     - 17.7
+     - 121.3
+     - 138.9
+     - 153.8
+     - 32.5
    * - ``reg_clk`` SS
-     - 96.7
-     - 97.9
-     - 99.1
-     - 2.4
+     - 237.9
+     - 238.8
+     - 239.8
+     - 1.9
    * - ``reg_clk`` TT
-     - 72.7
-     - 73.7
-     - 74.5
-     - 1.8
+     - 177.4
+     - 178.2
+     - 178.8
+     - 1.4
    * - ``reg_clk`` FF
-     - 59.3
-     - 60.2
-     - 60.8
-     - 1.5
+     - 142.0
+     - 142.7
+     - 143.3
+     - 1.3
 
 The ``clk`` figures count the 11,692 flip-flops and the 12 memory clock pins, and
-the ``reg_clk`` figures its 88 flip-flops. Each sink's latency is the middle of its
+the ``reg_clk`` figures its 88 flip-flops. The memory clock pins are the earliest
+sinks on purpose, about 20 ps before the mean at SS, which gives their 50 ps hold
+time most of what it needs. Each sink's latency is the middle of its
 early and late arrival with the block's derates. ``make clock-report`` gives the
 figures of ``clk``. The limits are 350 ps of insertion and 80 ps of skew.
 
@@ -301,7 +304,7 @@ side of each budget.
      - held at 0
      - input 4.0 ns
 
-.. list-table:: Worst slack in ps at sign-off, layout of commit 1d958b8
+.. list-table:: Worst slack in ps at sign-off, layout of commit 244cfd9
    :header-rows: 1
 
    * - Check
@@ -309,21 +312,21 @@ side of each budget.
      - TT
      - FF
    * - Setup, functional mode
-     - +229.4
-     - +315.8
-     - +353.0
+     - +216.1
+     - +345.2
+     - +384.1
    * - Hold, functional mode
-     - +29.5
-     - +17.6
-     - +7.5
+     - +16.2
+     - +11.2
+     - +6.3
    * - Setup, shift mode
-     - +4,464
-     - +4,543
-     - +4,587
+     - +4,619
+     - +4,658
+     - +4,678
    * - Hold, shift mode
-     - +29.5
-     - +17.6
-     - +7.5
+     - +16.2
+     - +11.2
+     - +6.3
 
 The worst hold paths of the two modes are the same paths, which is why their
 figures agree.
@@ -397,7 +400,7 @@ In functional operation ``scan_en`` must be held at 0. In the shift mode it is a
 input timed like the other scan ports, with 4.0 ns of budget on the 100 MHz shift
 clock, and both clock pins carry that clock.
 
-.. list-table:: Scan chains, layout of commit 1d958b8
+.. list-table:: Scan chains, layout of commit 244cfd9
    :header-rows: 1
 
    * - Chains
@@ -469,19 +472,19 @@ The analysis assumes 5 mW for each counter register file (``fakeregfile_64x64``)
 and 3 mW for each log memory (``fakeram_256x64``), 32 mW for the eight. These are
 estimates, since the macros have typical-only views and no layout.
 
-.. list-table:: Power and static IR drop at TT, layout of commit 1d958b8
+.. list-table:: Power and static IR drop at TT, layout of commit 244cfd9
    :header-rows: 1
 
    * - Figure
      - Value
    * - Worst drop, VDD
-     - 2.06%, 14.4 mV, at lane 2's counter register file
+     - 2.04%, 14.3 mV, at lane 2's counter register file
    * - Worst drop, VSS
-     - 2.14%, 15.0 mV, at lane 3's counter register file
+     - 2.11%, 14.8 mV, at lane 3's counter register file
    * - Median and 90th percentile cell drop, VDD
-     - 0.9 and 3.8 mV
+     - 0.9 and 3.3 mV
    * - Median and 90th percentile cell drop, VSS
-     - 2.7 and 5.7 mV
+     - 2.5 and 5.3 mV
    * - Power on the workload
-     - 50.8 mW, 32.5 mW of it in the macros, which were counted with their own
+     - 49.2 mW, 32.5 mW of it in the macros, which were counted with their own
        Liberty power and the rest of the estimates above

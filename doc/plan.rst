@@ -308,7 +308,7 @@ Floorplan
    * - Synthesized cells, estimate
      - 45,000 at four lanes, about 11,000 of them flip-flops
    * - Placed instances, without taps, endcaps and macros
-     - 57,044 (see below)
+     - 52,458 in release 1.1 (see below)
    * - Standard-cell area, estimate
      - 8,000 um2
    * - Macro area
@@ -318,7 +318,7 @@ Floorplan
 
 The first plan expected 52,000 to 56,000 placed instances. Release 1.0 held
 57,044, since hold repair took 4,912 cells. Release 1.1 takes them back at their
-causes and holds 52,337:
+causes and holds 52,458:
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +340,7 @@ causes and holds 52,337:
      - 3,199
    * - Hold cells added
      - 4,912
-     - 168
+     - 289
    * - Clock tree buffers
      - 519
      - 521

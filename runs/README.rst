@@ -164,5 +164,27 @@ standard-cell area at that stage.
      - 2.1% / 2.1%
      - 9,265 (cells alone)
      - 11_signoff_release
+   * - Hold causes, last attempt (trial of the release flow)
+     - before 244cfd9
+     - ECO, flow timing, sign-off power
+     - +207.2 (flow)
+     - 0
+     - +7.0 (FF, flow)
+     - 0
+     - 0 router
+     -
+     - 8,975 (cells alone)
+     - 12_hold_causes
+   * - Whole sign-off of release 1.1, SIGNOFF PASS
+     - 244cfd9
+     - sign-off
+     - +216.1
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 2.0% / 2.1%
+     - 8,975 (cells alone)
+     - 13_release_1_1
 
 ``signoff.csv`` is written by the sign-off command's ``--record``.

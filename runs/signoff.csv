@@ -3,16 +3,16 @@ fce,bench_compared_gbps,921.7
 fce,bench_stop_latency_cycles,5
 fce,bench_traffic_end_ns,11256.4
 fce,bench_traffic_start_ns,7888.4
-fce,cell_area_um2,9265.43
+fce,cell_area_um2,8975.35
 fce,core_area_um2,21420
 fce,die_area_um2,22096.6
 fce,excepted_endpoints,176
 fce,exceptions,13
-fce,hold_slack_ns,0.007469
+fce,hold_slack_ns,0.006337
 fce,max_delays_ns,1.111
 fce,period_ns,1.111
-fce,power_mw,50.7531
-fce,setup_slack_ns,0.229428
+fce,power_mw,49.1807
+fce,setup_slack_ns,0.216132
 fce,synth_cells,45880
 fce,timed_endpoints,60600
-fce,wire_length_um,515749
+fce,wire_length_um,520771

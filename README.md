@@ -11,61 +11,112 @@ LVT cells only, at 900 MHz.
 
 ## Targets and results
 
-`make signoff` from a clean clone of commit 1d958b8 rebuilt the block from its
-sources and ended **SIGNOFF PASS** (28 checks pass), and every project check of
-the run passed (run record [Sign-off of the release](runs/11_signoff_release.rst),
+`make signoff` from a clean clone of commit 244cfd9 rebuilt the block from its
+sources and ended **SIGNOFF PASS** (28 checks pass), and all 12 project checks of
+the run passed (run record [Sign-off of release 1.1](runs/13_release_1_1.rst),
 figures in [runs/signoff.csv](runs/signoff.csv)). The design is signed off. Nothing
 is open, so [signoff/](signoff/) holds no pending list. Figures below are that
 run's unless the source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock setup, func, SS with 5% OCV | slack >= 0 at 1.111 ns | +229.4 ps (TT +315.8, FF +353.0) | sign-off slack |
-| Hold, func and shift, SS and FF, 8 ps uncertainty | slack >= 0 | +29.5 ps SS, +7.5 ps FF | sign-off slack |
-| Shift mode at 100 MHz | slack >= 0 | +4,464 ps setup at SS, hold as in the table below | sign-off slack |
+| Core clock setup, func, SS with 5% OCV | slack >= 0 at 1.111 ns | +216.1 ps (TT +345.2, FF +384.1) | sign-off slack |
+| Hold, func and shift, SS and FF, 8 ps uncertainty | slack >= 0 | +16.2 ps SS, +11.2 TT, +6.3 FF | sign-off slack |
+| Shift mode at 100 MHz | slack >= 0 | +4,619 ps setup at SS, hold as in the table below | sign-off slack |
 | SLVT instances | 0 | 0 in the final netlist, DEF and GDS | `make slvt`, `make handoff` |
-| Core clock insertion delay, registers and macro pins | <= 350 ps | 246.2 ps SS, 184.6 TT, 150.7 FF (latest sink) | `make clock-report` |
-| Core clock skew, registers and macro pins | <= 80 ps | 20.1 ps SS, 18.1 TT, 17.7 FF | `make clock-report` |
+| Core clock insertion delay, registers and macro pins | <= 350 ps | 250.3 ps SS, 188.2 TT, 153.8 FF (latest sink) | `make clock-report` |
+| Core clock skew, registers and macro pins | <= 80 ps | 47.8 ps SS, 37.7 TT, 32.5 FF | `make clock-report` |
 | Compared data | >= 819.2 Gb/s | 921.7 Gb/s | bench `test=workload` |
 | Stop latency, input port register to `fail_stop` | <= 6 cycles | 5 cycles on the RTL and 5 on the final netlist | bench `test=workload`, `make gate-sim` |
-| Outline | 2:1 at 52%, fixed at RTL freeze | 210.384 x 105.030 um die (22,096.6 um2), 52.0% at the floorplan | floorplan log, sign-off goals |
-| Scan | 16 chains within 10% | 736 to 737 flip-flops, shift simulation passes | `check_floorplan`, `make scan-sim` |
+| Outline | 2:1 at 52%, fixed at RTL freeze | 210.384 x 105.030 um die (22,096.6 um2) | floorplan log, sign-off goals |
+| Scan | 16 chains within 10% | 736 to 737 flip-flops, shift simulation passes on the final netlist | `check_floorplan`, `make scan-sim` |
 | Routing layers | M1 to M7 signals, M8 and M9 power | met | sign-off routing |
 | Router violations, DRC, LVS | 0 | 0, 0 beyond stock, clean | sign-off routing, drc, lvs |
-| Static IR drop, TT | <= 3% per rail | 2.06% VDD (14.4 mV), 2.14% VSS (15.0 mV) | sign-off ir |
-| Power on the workload, TT | estimate | 50.8 mW, 32.5 mW of it in the macros | sign-off power |
-| Placed instances | 52,000 to 56,000 planned | 57,044; the plan now gives the breakdown | sign-off placement |
+| Static IR drop, TT | <= 3% per rail | 2.04% VDD (14.3 mV), 2.11% VSS (14.8 mV) | sign-off ir |
 | Mutants, coverage | 85%, 70%, 90% | 29 of 30 and 18 of 20 caught; 99.6% of lines, 99.1% of branches | sign-off mutants, coverage |
+
+The project's own targets of release 1.1, against release 1.0:
+
+| Figure | Target | 1.0 (commit 0fc85cf) | 1.1 (commit 244cfd9) | Source |
+|---|---|---|---|---|
+| Placed instances, without taps and macros | <= 53,500 | 57,044 | 52,458 | `make hold-check` |
+| Hold cells added | <= 2,000 | 4,912 (863 resized) | 289 (2,014 resized) | `make hold-check` |
+| Standard-cell area | <= 9,050 um2 | 9,265 um2 | 8,975 um2 | sign-off goals |
+| Power on the workload, TT | <= 50.2 mW | 50.75 mW | 49.18 mW | sign-off goals |
 
 Timing of every mode at both sign-off corners, worst slack in ps:
 
 | Mode | Setup SS | Setup FF | Hold SS | Hold FF |
 |---|---|---|---|---|
-| func | +229.4 | +353.0 | +29.5 | +7.5 |
-| shift | +4,464 | +4,587 | +29.5 | +7.5 |
+| func | +216.1 | +384.1 | +16.2 | +6.3 |
+| shift | +4,619 | +4,678 | +16.2 | +6.3 |
 
-The worst hold paths of the two modes are the same paths. A drop map of the
-sign-off run, red at 3% of the supply, is in
-[doc/images/ir_map.png](doc/images/ir_map.png).
+A drop map of the sign-off run, red at 3% of the supply, is in
+[doc/images/ir_map.png](doc/images/ir_map.png). Short excerpts of the sign-off
+report are in the run record [Release 1.1](runs/13_release_1_1.rst).
 
 Macro power and IR figures rest on the macros' typical-only views and the
 specification's macro powers, and are estimates. Paths that touch the macros are
 timed on their typical-only views with a 10% derate.
 
+## Release 1.1
+
+Laager-FCE 1.1 was built by `make signoff` from a clean clone of commit 244cfd9,
+which ended SIGNOFF PASS with every project check passing. The commit that records
+that run adds only its records (the recorded figures, the run record, the
+pictures and the documents' figures), so its build inputs are those of 244cfd9.
+
+Release 1.1 takes back the area and power that hold repair took in 1.0, at the
+causes, without a change to the RTL, the testbench, the limits, the outline, the
+pins or the bump map (run record
+[Hold cells taken back at their causes](runs/12_hold_causes.rst)):
+
+- Each lane's clock gate drives its gated branch's second level itself, so the S0
+  port registers are clocked at the mean arrival and not 10 ps after it.
+- Each memory's leaf clock buffer takes the clock one level up the tree, which
+  gives the memories' 50 ps hold time most of what it needs.
+- `reg_clk` gets a chain of buffers at its root that matches its insertion to
+  `clk`'s, since shift times the two in phase.
+- Each input port buffer stands next to its register and is one of the kit's delay
+  cells, sized for the bit's hold, so an input bit takes one cell.
+- Scan chains are ordered by the tree's leaves after the tree is built.
+- Hold repair mends only ends that miss before routing, and the ECO sets its floor
+  and margin (7 and 8 ps) from the measured difference to sign-off's extraction.
+- The hand-off delivers an SDC for each mode and corner that stands alone, shift
+  models at SS and FF, the chain list, and parasitics from OpenROAD's extractor,
+  and checks each delivered SDC against sign-off within 2 ps.
+
+| Figure | 1.0 | 1.1 |
+|---|---|---|
+| Synthesized logic, scan flip-flops and lockup latch | 45,836 | 45,834 |
+| Port buffers | 2,299 | 2,299 (1,992 of them delay cells) |
+| Other repair buffers | 3,162 | 3,199 |
+| Hold cells added | 4,912 | 289 |
+| Clock tree buffers | 519 | 521 |
+| Tie cells | 316 | 316 |
+| Hold cells by group: input ports, memories, register clock side, scan, register to register | 4,000, 995, 213, 547, 20 | 2,097, 96, 34, 48, 28 (each counting resized cells) |
+| Standard-cell area | 9,265 um2 | 8,975 um2 |
+| Power, TT | 50.75 mW | 49.18 mW |
+| Setup, func, SS / TT / FF | +229.4 / +315.8 / +353.0 ps | +216.1 / +345.2 / +384.1 ps |
+| Hold SS / TT / FF | +29.5 / +17.6 / +7.5 ps | +16.2 / +11.2 / +6.3 ps |
+| Clock insertion, latest sink SS / TT / FF | 246.2 / 184.6 / 150.7 ps | 250.3 / 188.2 / 153.8 ps |
+| Clock skew SS / TT / FF | 20.1 / 18.1 / 17.7 ps | 47.8 / 37.7 / 32.5 ps |
+| Static drop VDD / VSS | 2.06% / 2.14% | 2.04% / 2.11% |
+
+The skew rose because the memories are now clocked early on purpose; it stays
+within the 80 ps limit.
+
 ## Release 1.0
 
-Laager-FCE 1.0 is commit 0fc85cf. It was built by `make signoff`
-from a clean clone of commit 1d958b8, which ended SIGNOFF PASS with every project
-check passing. Commit 0fc85cf adds only the records of that run (the recorded
-figures, the run record, the pictures and the documents' figures), so its build
-inputs are those of 1d958b8. `signoff run signoff/fce.toml --release` then ran in
-the same clone at 0fc85cf on that build and ended **SIGNOFF PASS** with 29 checks
-passing, the recorded figures compared too; every figure in the table above is
-the same in both runs. Nothing is open, and the release lists no open item.
-
-The hand-off views are built by `make handoff` into `build/handoff`, as the
-integration notes describe. The synchronizer check (`make sync-check`) came after
-the tag; it passes on the release layout.
+Laager-FCE 1.0 is commit 0fc85cf. It was built by `make signoff` from a clean clone
+of commit 1d958b8, which ended SIGNOFF PASS with every project check passing.
+Commit 0fc85cf adds only the records of that run (the recorded figures, the run
+record, the pictures and the documents' figures), so its build inputs are those
+of 1d958b8. `signoff run signoff/fce.toml --release` then ran in the same clone at
+0fc85cf on that build and ended SIGNOFF PASS with 29 checks passing, the recorded
+figures compared too. Its figures are in the 1.0 column above and in the run record
+[Sign-off of the release](runs/11_signoff_release.rst). 1.0 stays buildable from
+its commit.
 
 ## Known weaknesses
 
@@ -73,19 +124,28 @@ the tag; it passes on the release layout.
   open, which changes power only and is not visible at the ports. The bench built
   with `FCE_LANE_HOLD` catches it (`make lane-hold-sim`, in CI), but sign-off's
   mutant run builds a flattened netlist that no check inside the design can reach.
+  The control mutants 93 and 103 survive too; the control threshold is met.
 - The register-port reset race of review case SR-3 rests on a rule in the RTL:
   RTL simulation switches both synchronizers together, and there is no formal
-  proof.
+  proof. No test checks that `CLEAR` or a core reset clears a saturated
+  `LOG_DROPPED`.
 - The static drop was analysed on the assumed bump map of the integration notes,
   and with it moved by 12.5, 25 and 37.5 um by the project's own analysis; the
   chip's own bump map was not analysed.
-- Hold repair's delay cells overshoot at SS (a median hold slack of about +69 ps
-  at the input port registers in the trial of the run record Hold cells by
-  cause), and the 213 hold cells on the register clock side, needed in shift
-  mode, would be better saved by a `reg_clk` tree matched to `clk`.
-- Both delivered SDC files source the sign-off tool's SDC helper for the port
-  references; a chip flow without it must give the same references itself.
-- The timing models cover the functional mode only; shift is timed flat.
+- The flow times and repairs with the router's extraction, which reads about 9%
+  more capacitance than sign-off's. The ECO's hold floor of 7 ps rests on the
+  difference measured on two routed layouts (at most 6.37 ps lower at sign-off),
+  and the release's worst hold at FF is +6.3 ps at sign-off. The delivered SPEF
+  comes from OpenROAD's extractor, as sign-off's does.
+- The input delay cells are sized at FF, where hold binds, so the input bits keep
+  more hold than they need at SS and TT. Each data input pin now drives a wire to
+  its register's delay cell, which the chip sees as pin load and must include in
+  its antenna check.
+- In shift the two clock pins must be in phase within 13 ps at the chip (worst
+  hold between the clocks at FF by the flow's timing), and the block's `reg_clk`
+  tree has a chain of six buffers at its root to match `clk`.
+- The chain order by leaf leaves 773 hops between leaves, and 48 hold cells on
+  scan paths.
 
 ## Layout of the repository
 
@@ -95,8 +155,8 @@ the tag; it passes on the release layout.
 | `model/` | Reference model and the behavioural models of both memories |
 | `tb/` | Self-checking testbench, its netlist wrapper, scan shift and four-state reset benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Floorplan, grid, scan, placement, clock tree, routing, ECO, finishing, grid analysis and hand-off scripts |
-| `scripts/` | Technology set-up, SLVT count, clock and hold reports, floorplan check, GDS merge and check, bump sites, drop summary |
+| `flow/` | Floorplan, grid, scan, placement, clock tree, chain order, routing, ECO, finishing, grid analysis and hand-off scripts |
+| `scripts/` | Technology set-up, SLVT count, clock and hold reports, hold correlation, floorplan check, GDS merge and check, bump sites, drop summary |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configuration, locked limits and bump feed points |
 | `doc/` | Plan, interface specification, integration notes, design review |
@@ -112,12 +172,13 @@ sign-off. Only a sign-off run that ends `SIGNOFF PASS` signs the design off.
 |---|---|
 | `make ci` | The landing checks: sign-off's function checks, the lane hold run, the flow through placement, equivalence of the placed netlist with the RTL, the synchronizer check, the SLVT count and sign-off's early check. It ends with a line `ci: N passed, N failed`. This is the test command. |
 | `make final gds` | The layout through routing, ECO and finishing, and the GDS |
-| `make handoff` | The hand-off views in `build/handoff`, read back and checked, with the SLVT count of the final netlist and DEF |
+| `make handoff` | The hand-off views in `build/handoff`, read back and checked, with the SLVT count of the final netlist and DEF. Its timing comparison needs a sign-off report of the same layout (`build/signoff/fce/report.json`). |
 | `make signoff` | Everything from a clean checkout, then the whole sign-off and the project's own checks |
 | `make gate-sim` | The workload on the final netlist: stop latency and a VCD for power |
 | `make scan-sim`, `make xprop-sim` | Scan shift through every chain, four-state reset run |
 | `make lane-hold-sim` | The bench with the disabled-lane hold check |
 | `make clock-report`, `make hold-report` | Clock insertion and skew; hold cells by cause and instances by kind |
+| `make hold-check` | The hold report, failing above 2,000 added hold cells or 53,500 placed instances |
 | `make sync-check` | Every path into a synchronizer's first stage starts on the other clock |
 | `make ir-map IR_STAGE=5_cts IR_ACTIVITY=0.1` | The project's own static drop analysis of a stage, for comparing layouts |
 
