@@ -43,6 +43,15 @@ The hand-off timed each delivered SDC with the delivered netlist and SPEF:
    handoff_check: the 17 delivered files hold no path of the build machine
    handoff_check: PASS
 
+The hand-off's timing comparison was seen to fail before this run, on the 1.0
+layout with sign-off's report of it: with the reference pin dropped from the
+minimum input delay of the PHY inputs in a scratch copy of ``fce_func_FF.sdc``,
+it read ``func FF hold ours -117.5 ps sign-off 7.5 ps difference -124.9 ps FAIL``.
+It also failed on a report of another layout and on a report without one of the
+figures. The same comparison with the router's own extraction as the delivered
+SPEF failed by 11.1 ps on setup at SS, which is why the hand-off extracts with
+OpenROAD.
+
 Figures against release 1.0:
 
 .. list-table::
@@ -92,3 +101,14 @@ The worst setup path at SS is in lane 0's classify stage (``s2_syndrome0`` to
 ``s3_class0``), 13 ps under 1.0's worst. The worst hold at FF is at the memory
 inputs (+6.3 ps), which the ECO brought to its floor by the flow's extraction.
 The sign-off report's figures were recorded in ``runs/signoff.csv``.
+
+``signoff run signoff/fce.toml --release -j 12`` then ran in the same clone at
+commit 0a998f8, which adds only the records above, on the same build:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1877 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the first run's. Release 1.1 is that commit, 0a998f8.

@@ -186,5 +186,16 @@ standard-cell area at that stage.
      - 2.0% / 2.1%
      - 8,975 (cells alone)
      - 13_release_1_1
+   * - Release run of 1.1, --release, SIGNOFF PASS
+     - 0a998f8
+     - sign-off
+     - +216.1
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 2.0% / 2.1%
+     - 8,975 (cells alone)
+     - 13_release_1_1
 
 ``signoff.csv`` is written by the sign-off command's ``--record``.

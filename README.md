@@ -61,10 +61,14 @@ timed on their typical-only views with a 10% derate.
 
 ## Release 1.1
 
-Laager-FCE 1.1 was built by `make signoff` from a clean clone of commit 244cfd9,
-which ended SIGNOFF PASS with every project check passing. The commit that records
-that run adds only its records (the recorded figures, the run record, the
-pictures and the documents' figures), so its build inputs are those of 244cfd9.
+Laager-FCE 1.1 is commit 0a998f8. It was built by `make signoff` from a clean
+clone of commit 244cfd9, which ended SIGNOFF PASS with every project check
+passing. Commit 0a998f8 adds only the records of that run (the recorded figures,
+the run record, the pictures and the documents' figures), so its build inputs are
+those of 244cfd9. `signoff run signoff/fce.toml --release` then ran in the same
+clone at 0a998f8 on that build and ended **SIGNOFF PASS** with 29 checks passing,
+the recorded figures compared too; every figure is the same in both runs. Nothing
+is open, and the release lists no open item.
 
 Release 1.1 takes back the area and power that hold repair took in 1.0, at the
 causes, without a change to the RTL, the testbench, the limits, the outline, the
