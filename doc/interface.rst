@@ -71,7 +71,7 @@ Lane ``n`` owns bits ``[288n+287:288n]`` of each 288-bit bus, bits
      - out
      - 1
      - ``clk``
-     - Stop request to the pattern sequencer, held until cleared
+     - Stop to the pattern sequencer, held until cleared
    * - ``reg_clk``
      - in
      - 1
@@ -220,13 +220,22 @@ A burst that is accepted at edge 0 gives these results:
    * - 4 to 5
      - A failing burst is appended to the lane's fail log.
    * - 5
-     - ``fail_stop`` rises if the burst raised a stop request.
+     - A stop request of the burst adds 1 to ``STOP_COUNT``, and ``fail_stop`` rises
+       if the count reaches ``STOP_LIMIT``.
 
 A failing burst raises a stop request when ``STOP_MASK`` has the bit of one of its
 codewords' classes set, or its link parity bit set while the burst failed link
-parity. ``fail_stop`` then stays at 1 until it is cleared through ``STOP_STATUS``
-or by the core reset. A stop request at the edge at which a clear takes effect
-wins, so no stop is lost.
+parity. Every lane's request counts, so the count can grow by up to ``LANES`` at
+one edge. ``fail_stop`` rises at edge 5 of the burst whose request brings the count
+to ``STOP_LIMIT`` or past it, where a limit of 0 acts as 1. It then stays at 1 until
+it is cleared through ``STOP_STATUS`` or by the core reset. With the limit at its
+reset value of 1, the first stop request raises ``fail_stop``.
+
+A ``STOP_STATUS`` clear sets the count to 0, also from saturation. A stop request at
+the edge at which a clear takes effect wins, so no stop is lost: it counts into the
+new count from 0, sets its lane's bit in ``STOP_STATUS``, and raises ``fail_stop`` if
+the new count reaches the limit. The count saturates at 65,535, and a request that
+finds it there still raises ``fail_stop`` against any limit.
 
 Bank counters
 -------------
@@ -343,7 +352,8 @@ Control and status, region 0
      - RW1C
      - 0
      - [0] stop, the value of ``fail_stop``; [L+7:8] lanes that raised a stop request
-       since the last clear. Writing 1 to bit 0 clears all bits.
+       since the last clear. A write with bit 0 set is a clear: it clears all bits
+       and ``STOP_COUNT``. The other bits of a write are ignored.
    * - 0x0003
      - ``STATUS``
      - RO
@@ -368,6 +378,17 @@ Control and status, region 0
      - 
      - [L-1:0] clear the lane's counters; [L+7:8] empty the lane's log and its
        dropped count
+   * - 0x0007
+     - ``STOP_LIMIT``
+     - RW
+     - 1
+     - [15:0] the number of stop requests at which ``fail_stop`` rises; 0 acts as 1
+   * - 0x0008
+     - ``STOP_COUNT``
+     - RO
+     - 0
+     - [15:0] stop requests since the last ``STOP_STATUS`` clear or core reset,
+       saturating at 65,535
 
 Unlisted bits read as 0 and are ignored on writes.
 
@@ -384,6 +405,21 @@ in its pipeline.
 whole, and ``ERROR[3]`` is set. Otherwise the named logs are emptied at once, and
 the named lanes clear their counters over 64 cycles. The access is acknowledged
 when every clear has ended. A write that names no lane has no effect.
+
+``STOP_LIMIT``: a write takes effect at the core edge at which its acknowledge is
+set. Requests counted at that edge and before are compared with the old limit, and
+later ones with the new limit. The write itself never changes ``fail_stop`` or the
+count, and a limit of 0 reads back as 0. A limit written at or below the present count therefore leaves ``fail_stop``
+as it is, and the next stop request raises it, since that request brings the count
+past the limit. A raised ``fail_stop`` stays at 1 when the limit is raised above the
+count. A block of an earlier release has no register at this address: a read
+there returns 0 and sets ``ERROR[2]``, where this block returns 1 after a core
+reset.
+
+``STOP_COUNT``: a read returns the value that the count took at the second core
+edge before the edge at which the read takes effect. Since the host cannot see that edge, a read
+during traffic returns one of the values that the count held while the access was
+in progress. A write is unmapped.
 
 Matrix, region 1
 ~~~~~~~~~~~~~~~~
@@ -498,7 +534,14 @@ Requests that meet
    * - ``CLEAR`` of an enabled lane
      - Refused, ``ERROR[3]``
    * - ``STOP_STATUS`` clear against a new stop request
-     - The stop request wins. ``fail_stop`` stays at 1.
+     - The stop request wins. It counts into the cleared count, keeps its lane's
+       bit, and ``fail_stop`` stays at 1 if the new count reaches ``STOP_LIMIT``.
+   * - ``STOP_LIMIT`` write against a stop request at the same edge
+     - The request is compared with the old limit.
+   * - ``STOP_MASK`` write while requests are counted
+     - Each burst is judged by the mask that holds before its own edge 4, so a write
+       that takes effect at that edge applies from the next burst. The count keeps
+       what it holds.
    * - Register access against the map walk or a counter clear
      - No access starts while any walk or clear is in progress.
 
@@ -518,8 +561,9 @@ edge after it is sampled high. During that time:
 * ``fail_valid``, ``fail_class``, ``fail_link`` and ``fail_stop`` are 0, and ``rd_valid``
   is ignored.
 * Bursts in every lane's pipeline are discarded. They update no counter and no log.
-* ``LANE_ENABLE``, ``STOP_MASK``, ``STOP_STATUS``, ``ERROR`` are 0, the matrix is not
-  complete and every column map is empty. The matrix copies keep their contents.
+* ``LANE_ENABLE``, ``STOP_MASK``, ``STOP_STATUS``, ``STOP_COUNT`` and ``ERROR`` are 0,
+  ``STOP_LIMIT`` is 1, the matrix is not complete and every column map is empty.
+  The matrix copies keep their contents.
 * Every log is emptied and its dropped count set to 0.
 * A register access that has started and not been acknowledged is aborted with no
   effect. An acknowledge that was already given stays high until the host lowers
@@ -544,10 +588,11 @@ While ``reg_rst_n`` is low, and until the reset has reached the core side:
   repeated with the same outcome.
 * An access that the core acknowledged just before the reset has taken effect,
   though the host sees no ``reg_ack``. Every write can be repeated with the same
-  outcome, except a ``STOP_STATUS`` or ``ERROR`` clear, which also clears a bit that
-  was set in between.
+  outcome, except a ``STOP_STATUS`` or ``ERROR`` clear, which also clears a bit or
+  the stop requests counted in between.
 * The core logic, the matrix, the counters and the logs are not touched, and
-  bursts are compared as before.
+  bursts are compared as before. ``STOP_LIMIT`` and ``STOP_COUNT`` keep their values,
+  and the count goes on counting.
 
 After the reset, the register side forwards no request until the core's
 acknowledge has fallen, and the core starts no access until it has seen the

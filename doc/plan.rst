@@ -476,3 +476,94 @@ fix of the cut register-port read. The outline that 52% starting utilization
 gives stands with it: a die of 210.384 x 105.030 um (22,097 um2) and a core of
 208.224 x 102.870 um. Later RTL changes need a reason from a report, a review or
 a failing test, and the outline is kept.
+
+Stop limit, release 1.2
+-----------------------
+
+Release 1.2 adds ``STOP_LIMIT`` and ``STOP_COUNT``, so that a test program can
+collect a number of stop requests before the sequencer stops. The block was
+signed off as release 1.1, so the change is made as a functional ECO on its
+routed database and not by a new layout. The 1.1 RTL, constraints, testbench and
+layout scripts stay as they are, and make rebuilds the 1.1 database from them and
+checks its final DEF against the digest recorded from the release build. The RTL,
+model and testbench changes are patches that make applies to a copy.
+
+RTL
+~~~
+
+The count lives in ``u_stop`` beside ``fail_stop``, the limit in ``u_regs`` beside
+``STOP_MASK``. Both are plain registers on the free clock, with their enables and
+synchronous resets in their data logic, so the change needs no clock gate.
+
+S5 now adds the stop requests of the burst to the count. ``fail_stop`` rises only at
+an edge with at least one request, when the count plus the requests reaches the
+limit (a limit of 0 acting as 1). At a clear's edge the new count is the number of
+requests at that edge, judged against the limit in the same way, and ``fail_stop``
+otherwise falls. The requests leave their S4 registers, and the
+clear leaves the register port's decode late in the cycle, so neither may feed a
+16-bit adder and comparator in series. The distance from the count to the limit
+(``limit - count``, 17 bits signed) and to saturation are computed from the
+registers alone, for each number of requests from 0 to ``LANES``. The population
+count of the requests then only selects one outcome, and the clear selects
+between the cleared and the counting outcome at the end. ``fail_stop`` stays at S5,
+so the stop latency stays at five edges.
+
+The register port decodes a read or write of ``STOP_LIMIT`` and a read of
+``STOP_COUNT`` to the sequencer's existing kind of access without effect in the
+sequencer (the kind of a write-only register's read), so the 4-bit kind register
+and everything it drives keep their logic. A write to ``STOP_COUNT`` stays
+unmapped. Two select registers, set with the kind, name the stop word. The read word
+of the other kinds stays a signal of its own, so that the stop words join it only at
+the result register, as a select in front. The result register loads every cycle,
+and the acknowledge edge takes its value, so a read returns the count of the
+second edge before it, and a write returns 0 as before. A ``STOP_LIMIT`` write loads
+the limit at the access's commit edge, as the other writes do.
+
+ECO
+~~~
+
+The changed RTL is synthesized with the release's script. A patch script compares
+the new netlist with the routed 1.1 netlist register by register: both are
+simulated with the same random values on ports, register states and memory
+outputs, with ``scan_en`` at 0, and each pair of next-state functions is then
+proved equal or different by a SAT solver. A register whose next state differs,
+or that the routed netlist lacks, is a target. Its cone in the new netlist is
+copied gate by gate, down to the nets whose function some routed net already
+carries, each such match proved before it is used. Routed gates that then drive
+nothing are removed. On the release RTL this gives 34 changed registers (the 32
+result bits, one bit of the access kind and ``fail_stop``), 34 new registers, about
+320 new gates and 6 removed ones.
+
+The layout script applies the patch by name to the routed database with its fill
+removed. Each new cell starts at the mean of the cells that it connects to and is
+legalized with every start cell locked. A new register is a scan flip-flop. It
+takes the clock leaf of the nearest register of its own module on the free clock,
+and follows that register in its scan chain, so that the hop needs no hold cell.
+A leaf takes at most four new registers, about a quarter of its sinks, so that its
+delay and the skew of its start registers barely move. The ECO writes the new chain
+list, which the scan simulation and the hand-off use.
+Start cells keep their masters and places throughout: repair may size the new
+cells and add buffers and delay cells, and no start cell is moved. Only the nets
+whose pins changed are rerouted. Setup on the new paths is repaired to 50 ps,
+since their cells come from synthesis at the smallest drive, and hold to the
+floor and margin of the 1.1 ECO stage (7 and 8 ps at FF). Fill, netlist,
+parasitics and hand-off views then come from the changed database.
+
+The budget is 600 added cells, hold and repair cells included, and 150 removed
+ones. The 34 new registers go to the chains of their anchors. Chains of 736 and
+737 flip-flops stay within 10% of each other with all of them in one chain
+(771 / 736).
+
+Every path of the changed layout is timed again after extraction, not only the new
+ones, since copied cones add loads to routed nets (a request register, the clear,
+the access data). Their drivers are start cells, which keep their masters, so a
+path that such a load slows is mended by a buffer or a delay cell on the net.
+
+The ECO's final netlist is proved equal to the changed RTL by the equivalence
+checker, and sign-off's equivalence and RTL checks compare it with the changed
+RTL's synthesis and the changed RTL. The ECO has its own sign-off configuration,
+with the block's limits, a [frozen] table that keeps ports, pins, pin order,
+outline, placement and clock tree apart from the listed new registers and removed
+gates, and its own targets. The stop latency is measured again on the ECO's final
+netlist. make stops before the ECO when the rebuilt 1.1 DEF does not match its
+recorded digest.
