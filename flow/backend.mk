@@ -77,11 +77,15 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb scripts/gds_merge.py
 
 gds: $(LAYOUT_DIR)/final.gds
 
-# insertion delay and skew of the core clock on the extracted layout
-clock-report: $(LAYOUT_DIR)/final.odb
-	LAYOUT_DIR=$(LAYOUT_DIR) CLOCK_DB=$(LAYOUT_DIR)/final.odb CLOCK_SPEF=$(LAYOUT_DIR)/final_SS.spef \
-		$(PNR_RUN) scripts/clock_report.tcl > $(LAYOUT_DIR)/final_clock_report.log 2>&1; \
-		status=$$?; grep -E '^(clock |corner|SS |TT |FF )|clock_report:' $(LAYOUT_DIR)/final_clock_report.log; \
+# insertion delay and skew of one clock on the extracted layout
+CLOCK_LAYOUT ?= $(LAYOUT_DIR)
+CLOCK_NAME ?= clk
+
+clock-report: $(CLOCK_LAYOUT)/final.odb
+	LAYOUT_DIR=$(CLOCK_LAYOUT) CLOCK_NAME=$(CLOCK_NAME) CLOCK_DB=$(CLOCK_LAYOUT)/final.odb \
+		CLOCK_SPEF=$(CLOCK_LAYOUT)/final_SS.spef $(PNR_RUN) scripts/clock_report.tcl \
+		> $(CLOCK_LAYOUT)/final_clock_report_$(CLOCK_NAME).log 2>&1; \
+		status=$$?; grep -E '^(clock |corner|SS |TT |FF )|clock_report:' $(CLOCK_LAYOUT)/final_clock_report_$(CLOCK_NAME).log; \
 		exit $$status
 
 # hold cells by the endpoints they feed, and the placed instances by kind

@@ -46,7 +46,8 @@ set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-        if {[get_property $pin is_clock]} {
+        if {![get_property $pin is_clock]} continue
+        if {$clock_name in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
             dict set sinks [get_full_name $pin] $pin
             lappend macros [get_full_name $pin]
         }
