@@ -1,5 +1,6 @@
 TOP := fce_top
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
@@ -30,14 +31,14 @@ build/tech/tech.mk: build/stamps/tech.sha256
 tech: build/tech/tech.mk
 
 # synthesis
-SYNTH_INPUTS = design.json $(RTL_FILES) constraints/fce_func.sdc tools/synth.tcl /opt/signoff/sdc.tcl \
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/fce_func.sdc tools/synth.tcl /opt/signoff/sdc.tcl \
 	build/tech/tech.tcl $(SETRC) $(LIBS_SS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 build/stamps/synth.sha256: build/tech/tech.mk FORCE
 	@$(call update_stamp,$(SYNTH_INPUTS),$(TOOL_VERSIONS))
 
 build/synth/$(TOP).v: build/stamps/synth.sha256 build/tech/tech.mk
-	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
 	rm -rf build/synth
 	mkdir -p build/synth
 	$(SYNTH) build/synth constraints/fce_func.sdc $(RTL_FILES) > build/synth/synth.log 2>&1 \
@@ -50,13 +51,13 @@ synth: build/synth/$(TOP).v
 PLACED_NETLIST ?= build/layout/placed.v
 
 build/stamps/equiv-placed.sha256: $(PLACED_NETLIST) FORCE
-	@$(call update_stamp,$(PLACED_NETLIST) design.json $(RTL_FILES) tools/equiv.yaml tools/drop_port.tcl,$(TOOL_VERSIONS))
+	@$(call update_stamp,$(PLACED_NETLIST) $(DESIGN_JSON) $(RTL_FILES) tools/equiv.yaml tools/drop_port.tcl,$(TOOL_VERSIONS))
 
 build/eq/placed/run.log: build/stamps/equiv-placed.sha256 $(PLACED_NETLIST)
 	$(call prove_equal,$(PLACED_NETLIST),build/eq/placed,build/synth/stages)
 
 build/stamps/equiv-synth.sha256: build/synth/$(TOP).v FORCE
-	@$(call update_stamp,build/synth/$(TOP).v design.json $(RTL_FILES) tools/equiv.yaml tools/drop_port.tcl,$(TOOL_VERSIONS))
+	@$(call update_stamp,build/synth/$(TOP).v $(DESIGN_JSON) $(RTL_FILES) tools/equiv.yaml tools/drop_port.tcl,$(TOOL_VERSIONS))
 
 build/eq/synth/run.log: build/stamps/equiv-synth.sha256 build/synth/$(TOP).v
 	$(call prove_equal,build/synth/$(TOP).v,build/eq/synth,build/synth/stages)
@@ -91,13 +92,16 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/handoff.mk
 
+# the functional change of release 1.2 on the routed database of release 1.1
+include flow/eco.mk
+
 # A disabled lane's pipeline registers must hold under traffic. The check looks
 # inside the design, which sign-off's bench runs may not, so it runs on its own.
 LANE_HOLD_RUN := build/lane_hold
 
 lane-hold-sim:
 	@mkdir -p $(LANE_HOLD_RUN)
-	@printf '%s\n' -I tb $(addprefix -v ,$(CELL_MODELS_RVT)) $(RTL_FILES) $(BENCH_FILES) > $(LANE_HOLD_RUN)/files.f
+	@printf '%s\n' $(addprefix -I ,$(BENCH_INCLUDES)) $(addprefix -v ,$(CELL_MODELS_RVT)) $(RTL_FILES) $(BENCH_FILES) > $(LANE_HOLD_RUN)/files.f
 	@$(call simulate_netlist,$(LANE_HOLD_RUN)/files.f,fce_tb,$(LANE_HOLD_RUN)/sim.log,1,-DFCE_LANE_HOLD +test=lanes); \
 		status=$$?; tail -n 1 $(LANE_HOLD_RUN)/sim.log; \
 		test $$status -eq 0 && test $$(grep -c '^lane hold: lane' $(LANE_HOLD_RUN)/sim.log) -eq 4 && grep -qx 'BENCH PASS' $(LANE_HOLD_RUN)/sim.log

@@ -60,8 +60,8 @@ xprop-sim: $(DFT_DIR)/cells/asap7_lvt.v
 GATE_NETLIST ?= build/layout/final.v
 GATE_RUN = $(DFT_DIR)/gate/$(notdir $(basename $(GATE_NETLIST)))
 GATE_VCD = $(GATE_RUN)/workload.vcd
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
-BENCH_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))' 2>/dev/null)
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
+BENCH_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["inc"]))' 2>/dev/null)
 STOP_LATENCY_LIMIT ?= $(shell awk '/"bench_stop_latency_cycles"/ {goal = 1} goal && $$1 == "max" {print $$3; exit}' signoff/fce.limits.toml)
 
 # $(call figure,NAME,LOG): the last value of a FIGURE line
@@ -73,7 +73,7 @@ figure = $$(sed -n 's/^FIGURE $(1) //p' $(2) | tail -n 1)
 # agree on the window and the latency. A bind of the bench to a module that the
 # flat netlist lacks is dropped with a warning, so its checks run on RTL alone.
 gate-sim: $(DFT_DIR)/cells/asap7_lvt.v
-	@test -n "$(BENCH_FILES)" || { echo "$@: FAIL design.json lists no bench files"; exit 1; }
+	@test -n "$(BENCH_FILES)" || { echo "$@: FAIL $(DESIGN_JSON) lists no bench files"; exit 1; }
 	@test -n "$(STOP_LATENCY_LIMIT)" || { echo "$@: FAIL no stop latency limit in signoff/fce.limits.toml"; exit 1; }
 	@$(call netlist_files,$(GATE_NETLIST),$(filter-out $(MACRO_MODELS),$(BENCH_FILES)) tb/fce_gate_tb.sv,$(GATE_RUN)/files.f)
 	@printf '+incdir+%s\n' $(BENCH_INCLUDES) >> $(GATE_RUN)/files.f
@@ -106,4 +106,20 @@ gate-sim: $(DFT_DIR)/cells/asap7_lvt.v
 	echo "gate-sim: $$verdict $(GATE_NETLIST), bench $$bench, stop latency $${latency:-not measured}$${latency:+ cycles}, limit $(STOP_LATENCY_LIMIT), $$vcd, $$(($$(date +%s) - start)) s"; \
 	test $$verdict = PASS
 
-.PHONY: scan-sim xprop-sim gate-sim
+# Every run of the release 1.1 testbench on a netlist. A run that fails must be
+# listed, with the error lines that the change of release 1.2 explains.
+RELEASED_RUN = $(DFT_DIR)/released/$(subst /,_,$(basename $(GATE_NETLIST)))
+RELEASED_DESIGN := design.json
+RELEASED_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASED_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
+RELEASED_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("$(RELEASED_DESIGN)"))["bench"]["plusargs"] if a.startswith("+test=")))' 2>/dev/null)
+
+released-bench-sim: $(DFT_DIR)/cells/asap7_lvt.v
+	@test -n "$(RELEASED_TESTS)" || { echo "$@: FAIL $(RELEASED_DESIGN) lists no tests"; exit 1; }
+	@$(call netlist_files,$(GATE_NETLIST),$(filter-out $(MACRO_MODELS),$(RELEASED_BENCH)) tb/fce_gate_tb.sv,$(RELEASED_RUN)/files.f)
+	@printf '+incdir+%s\n' tb >> $(RELEASED_RUN)/files.f
+	@for test in $(RELEASED_TESTS); do \
+		$(call simulate_netlist,$(RELEASED_RUN)/files.f,fce_gate_tb,$(RELEASED_RUN)/$$test.log,$(SIM_SEED),+test=$$test); \
+	done; \
+	python3 scripts/released_bench.py eco/released_bench.txt $(RELEASED_RUN) $(RELEASED_TESTS)
+
+.PHONY: scan-sim xprop-sim gate-sim released-bench-sim

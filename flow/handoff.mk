@@ -1,9 +1,11 @@
-HANDOFF_DIR := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF_LAYOUT ?= $(LAYOUT_DIR)
+HANDOFF_CHAINS ?= $(HANDOFF_LAYOUT)/scan_chains_cts.txt
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SHIFT_CORNERS := SS FF
 HANDOFF_MODES := func shift
-HANDOFF_SIGNOFF := build/signoff/fce/report.json
+HANDOFF_SIGNOFF ?= build/signoff/fce/report.json
 
 HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) \
 	$(HANDOFF_SHIFT_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_shift_%.lib)
@@ -19,25 +21,25 @@ HANDOFF_CHECKS := $(HANDOFF_WORK)/slvt.log $(HANDOFF_WORK)/handoff_check.log $(H
 .PHONY: handoff
 
 # netlist and layout come out of the final stage
-$(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.odb
+$(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.def: $(HANDOFF_LAYOUT)/final.odb
 
 # The delivered parasitics come from OpenROAD's extractor on the routed DEF. The
 # router's own extraction read 9% more capacitance and took 11 ps from setup at
 # SS against sign-off. ASAP7 has one set of extraction rules, so one file serves
 # every corner.
-$(HANDOFF_SPEF): $(LAYOUT_DIR)/final.def flow/handoff_spef.tcl build/tech/tech.tcl
+$(HANDOFF_SPEF): $(HANDOFF_LAYOUT)/final.def flow/handoff_spef.tcl build/tech/tech.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	HANDOFF_SPEF=$@ LAYOUT_DIR=$(LAYOUT_DIR) openroad -no_init -no_splash -threads 4 -exit flow/handoff_spef.tcl \
+	HANDOFF_SPEF=$@ LAYOUT_DIR=$(HANDOFF_LAYOUT) openroad -no_init -no_splash -threads 4 -exit flow/handoff_spef.tcl \
 		> $(HANDOFF_WORK)/handoff_spef.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/handoff_spef.log; exit 1; }
 	grep '^handoff:' $(HANDOFF_WORK)/handoff_spef.log
 
 # scan chains in the order of the final netlist
-$(HANDOFF_DIR)/$(TOP)_scan_chains.txt: $(LAYOUT_DIR)/scan_chains_cts.txt
+$(HANDOFF_DIR)/$(TOP)_scan_chains.txt: $(HANDOFF_CHAINS)
 	mkdir -p $(@D)
 	cp $< $@
 
 # timing views and abstract
-HANDOFF_SESSION_INPUTS = $(LAYOUT_DIR)/final.odb $(HANDOFF_SPEF) flow/handoff.tcl flow/stage.tcl \
+HANDOFF_SESSION_INPUTS = $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_SPEF) flow/handoff.tcl flow/stage.tcl \
 	build/tech/tech.tcl constraints/fce_func.sdc constraints/fce_shift.sdc
 
 $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDCS): private LAYOUT_THREADS = 4
@@ -47,7 +49,7 @@ define handoff_session
 mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
 	HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_DIR)/fce_$(2)_$(3).sdc \
-	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) $(PNR_RUN) flow/$(1).tcl \
+	LAYOUT_DIR=$(HANDOFF_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) $(PNR_RUN) flow/$(1).tcl \
 	> $(HANDOFF_WORK)/$(1)_$(2)_$(3).log 2>&1 || { tail -n 30 $(HANDOFF_WORK)/$(1)_$(2)_$(3).log; exit 1; }
 grep '^handoff:' $(HANDOFF_WORK)/$(1)_$(2)_$(3).log
 endef
@@ -66,16 +68,16 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_SESSION_INPUTS)
 # Each mode and corner gets its own file, generated from the committed SDC on the
 # final layout. Every port delay names the register nearest the mean clock
 # arrival at that corner as its reference pin.
-$(HANDOFF_DIR)/fce_%.sdc: $(LAYOUT_DIR)/final.odb $(HANDOFF_SPEF) flow/handoff_sdc.tcl flow/stage.tcl \
+$(HANDOFF_DIR)/fce_%.sdc: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_SPEF) flow/handoff_sdc.tcl flow/stage.tcl \
 		build/tech/tech.tcl constraints/fce_func.sdc constraints/fce_shift.sdc
 	$(call handoff_session,handoff_sdc,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
 
 # copies
-$(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_DIR)/final.v
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_LAYOUT)/final.v
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -94,29 +96,29 @@ $(1) > $@.new 2>&1; status=$$?; grep -E '^(handoff_check|handoff_timing|count_sl
 endef
 
 # no SLVT cell in the delivered netlist or in the layout that the GDS is streamed from
-$(HANDOFF_WORK)/slvt.log: $(HANDOFF_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def scripts/count_slvt.tcl
-	$(call handoff_verdict,( for design in $(HANDOFF_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def; do \
+$(HANDOFF_WORK)/slvt.log: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_LAYOUT)/final.def scripts/count_slvt.tcl
+	$(call handoff_verdict,( for design in $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_LAYOUT)/final.def; do \
 		echo "count_slvt: $$design"; tclsh scripts/count_slvt.tcl $$design || exit 1; done ))
 
 # read-back of every view against the netlist and the routed DEF
-$(HANDOFF_WORK)/handoff_check.log: $(HANDOFF_FILES) $(LAYOUT_DIR)/final.def flow/handoff_check.tcl build/tech/tech.tcl
+$(HANDOFF_WORK)/handoff_check.log: $(HANDOFF_FILES) $(HANDOFF_LAYOUT)/final.def flow/handoff_check.tcl build/tech/tech.tcl
 	$(call handoff_verdict,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(TOP) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 		HANDOFF_SHIFT_CORNERS="$(HANDOFF_SHIFT_CORNERS)" HANDOFF_FILES="$(notdir $(HANDOFF_FILES))" \
-		HANDOFF_DEF=$(LAYOUT_DIR)/final.def openroad -no_init -no_splash -exit flow/handoff_check.tcl)
+		HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def openroad -no_init -no_splash -exit flow/handoff_check.tcl)
 
 # Each delivered SDC is read with the delivered netlist and SPEF alone, in a fresh
 # timer, and its worst setup and hold must be sign-off's, within 2 ps. The sign-off
 # report must be of the same routed DEF.
 $(HANDOFF_WORK)/timing_%.log: $(HANDOFF_DIR)/fce_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) $(wildcard $(HANDOFF_SIGNOFF)) \
-		$(LAYOUT_DIR)/final.def flow/handoff_timing.tcl build/tech/tech.tcl
+		$(HANDOFF_LAYOUT)/final.def flow/handoff_timing.tcl build/tech/tech.tcl
 	$(call handoff_verdict,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(TOP) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
 		HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) \
-		HANDOFF_DEF=$(LAYOUT_DIR)/final.def sta -no_init -exit flow/handoff_timing.tcl)
+		HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def sta -no_init -exit flow/handoff_timing.tcl)
 
-$(HANDOFF_WORK)/handoff_gds.log: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def \
+$(HANDOFF_WORK)/handoff_gds.log: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LAYOUT)/final.def \
 		scripts/handoff_gds.py
 	$(call handoff_verdict,klayout -zz -r scripts/handoff_gds.py -rd gds_file=$(HANDOFF_DIR)/$(TOP).gds \
-		-rd lef_file=$(HANDOFF_DIR)/$(TOP).lef -rd def_file=$(LAYOUT_DIR)/final.def -rd top=$(TOP))
+		-rd lef_file=$(HANDOFF_DIR)/$(TOP).lef -rd def_file=$(HANDOFF_LAYOUT)/final.def -rd top=$(TOP))
 
 # list of the delivered files
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
