@@ -25,20 +25,24 @@ step() {
 }
 
 signoff_verdict() {
-    local out=$1
-    shift
-    signoff run signoff/fce.toml "$@" --out "$out"
+    local config=$1
+    local out=$2
+    shift 2
+    signoff run "$config" "$@" --out "$out"
     local status=$?
     test $status -eq 0
 }
 
-step function signoff_verdict build/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j 4
+step function signoff_verdict signoff/fce.toml build/ci/function \
+    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j 4
+step eco-function bash -c "make eco-sources && signoff run signoff/fce_eco.toml --only lock,design,bench \
+    --out build/ci/eco_function -j 4"
 step lane-hold make lane-hold-sim
 step flow make ci-flow
 step equivalence make equiv
 step synchronizers make sync-check SYNC_DB=build/layout/4_place.odb
 step slvt make slvt SLVT_INPUTS="build/synth/fce_top.v build/layout/placed.v"
-step early signoff_verdict build/ci/early --early build/layout/4_place.def -j 4
+step early signoff_verdict signoff/fce.toml build/ci/early --early build/layout/4_place.def -j 4
 
 for name in "${failures[@]}"; do
     echo "ci: failed: $name"
