@@ -221,7 +221,7 @@ A burst that is accepted at edge 0 gives these results:
      - A failing burst is appended to the lane's fail log.
    * - 5
      - A stop request of the burst adds 1 to ``STOP_COUNT``, and ``fail_stop`` rises
-       if the count reaches ``STOP_LIMIT``.
+       if the count reaches ``STOP_LIMIT`` or passes it.
 
 A failing burst raises a stop request when ``STOP_MASK`` has the bit of one of its
 codewords' classes set, or its link parity bit set while the burst failed link
@@ -234,8 +234,7 @@ reset value of 1, the first stop request raises ``fail_stop``.
 A ``STOP_STATUS`` clear sets the count to 0, also from saturation. A stop request at
 the edge at which a clear takes effect wins, so no stop is lost: it counts into the
 new count from 0, sets its lane's bit in ``STOP_STATUS``, and raises ``fail_stop`` if
-the new count reaches the limit. The count saturates at 65,535, and a request that
-finds it there still raises ``fail_stop`` against any limit.
+the new count reaches the limit. The count saturates at 65,535.
 
 Bank counters
 -------------

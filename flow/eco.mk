@@ -12,7 +12,7 @@ ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/*.sv model/*.v)
 # the frozen start
 # The change applies to release 1.1's routed layout and to nothing else, so its
 # final DEF must match the digest recorded from the release build.
-$(ECO_DIR)/start.ok: $(ECO_START)/final.def eco/start.sha256
+$(ECO_DIR)/start.ok: $(ECO_START)/final.def eco/start.sha256 FORCE
 	mkdir -p $(@D)
 	@expected=$$(awk '/^[0-9a-f]+ / {print $$1}' eco/start.sha256); \
 	actual=$$(sha256sum $< | cut -d' ' -f1); \
