@@ -84,12 +84,14 @@ eco-layout: $(ECO_LAYOUT)/7_eco.odb
 
 # fill, netlist, parasitics, reports and pictures, as for the release
 $(ECO_LAYOUT)/final.sha256: $(ECO_LAYOUT)/7_eco.odb FORCE
-	@$(call update_stamp,$(ECO_LAYOUT)/7_eco.odb flow/final.tcl flow/image.tcl $(STAGE_INPUTS),$(TOOL_VERSIONS))
+	@$(call update_stamp,$(ECO_LAYOUT)/7_eco.odb flow/final.tcl flow/image.tcl flow/eco_image.tcl $(STAGE_INPUTS),$(TOOL_VERSIONS))
 
 $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.sha256
 	$(call backend_run,final,flow/final.tcl)
 	LAYOUT_DIR=$(ECO_LAYOUT) QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(BACKEND_THREADS) \
 		-exit flow/image.tcl > $(ECO_LAYOUT)/final_image.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/final_image.log; exit 1; }
+	LAYOUT_DIR=$(ECO_LAYOUT) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(BACKEND_THREADS) \
+		-exit flow/eco_image.tcl > $(ECO_LAYOUT)/eco_image.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/eco_image.log; exit 1; }
 
 $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.odb
 
