@@ -6,7 +6,9 @@ were given only the requirements and the plan. They worked concrete cases throug
 it and reported only faults that they could show. A second review of the plan
 later added the cases SR-1 to SR-4, a review of the changed macro placement
 and power grid the cases FR-1 to FR-3, and a review of the changed clock tree,
-chain order and hold margins of release 1.1 the cases CR-1 to CR-12. Each fix below is in the specification, and
+chain order and hold margins of release 1.1 the cases CR-1 to CR-12, and a review of
+the stop limit of release 1.2 and its ECO, given the changed specification and
+plan, the cases LR-1 to LR-11. Each fix below is in the specification, and
 each case has the test or run that covers it. Runs are named as the testbench's
 ``+test=`` values.
 
@@ -294,3 +296,94 @@ each case has the test or run that covers it. Runs are named as the testbench's
        10 ps). The floor rose from 5 to 7 ps and the margin from 6 to 8 ps.
      - ``scripts/hold_correlation.tcl``, in the run record Hold cells taken back at
        their causes; sign-off ``slack``
+   * - LR-1
+     - The plan's rule for S5, read as written, raises ``fail_stop`` when a limit
+       is written at or below the count with no request, keeps it raised after a
+       clear with a limit of 0, and drops the requests at a clear's edge.
+     - high
+     - The plan now gives the rule of the specification: ``fail_stop`` rises only
+       at an edge with a request, when the count plus the requests reaches the
+       limit, and at a clear's edge the new count is the number of requests there.
+       The RTL was built that way.
+     - ``stop_limit``: limit 0, limits written below and at the count, clears that
+       meet requests with limits 1 to 3
+   * - LR-2
+     - A write to ``STOP_LIMIT`` could return the limit on ``reg_rdata``, and a
+       write to ``STOP_COUNT`` could set no ``ERROR[2]``.
+     - medium
+     - None needed in the RTL. Every write returns 0, and a write to ``STOP_COUNT``
+       decodes as unmapped. The plan says so.
+     - every write of the bench checks ``reg_rdata``; ``stop_limit`` (write to
+       ``STOP_COUNT`` in traffic); ``registers`` (0x0008 among the read-only
+       addresses)
+   * - LR-3
+     - All new flip-flops on the nearest leaf add 10 to 15 fF to it, which delays
+       its start registers and can take hold below the floor.
+     - medium
+     - A leaf takes at most four new registers. The 34 went to nine leaves. Every
+       path is timed again after extraction. Insertion at SS rose from 250.3 to
+       251.2 ps and skew from 47.8 to 48.7 ps.
+     - ``make clock-report`` on the ECO's layout; sign-off ``slack`` and ``clocks``
+   * - LR-4
+     - Copied cones add loads to routed nets (a request register, the clear, the
+       access data), which slows old paths outside the new ones. A matched net
+       may be the late end of a hold chain. New cells may crowd their neighbours'
+       pin access.
+     - medium
+     - Every path of the changed layout is timed and repaired after extraction,
+       with buffers or delay cells on such nets, since start cells keep their
+       masters. The patch takes a net's source ahead of its buffers and delay
+       cells. Routing and DRC are checked on the whole layout.
+     - the ECO stage's reports; sign-off ``slack``, ``routing`` and ``drc``
+   * - LR-5
+     - A clear that meets a request while the count is saturated could leave the
+       count at 65,535 or restart it at 1.
+     - low
+     - The specification says that a clear sets the count to 0 also from
+       saturation, and the request counts from 0.
+     - ``stop_limit``: saturation with four lanes at one edge, then a clear
+   * - LR-6
+     - ``STOP_STATUS`` is RW1C, so a write of 0x100 could be taken to clear lane
+       bit 0 or the count.
+     - low
+     - The specification defines a clear as a write with bit 0 set and says that
+       the other bits are ignored.
+     - ``stop_limit`` and ``registers`` (clears with bit 0). A write without bit 0
+       is not tested.
+   * - LR-7
+     - A ``STOP_MASK`` write that takes effect at a burst's edge 4 could apply to
+       that burst or not.
+     - low
+     - The specification says the burst is judged by the mask that holds before
+       its edge 4.
+     - ``stop_limit`` (mask written in traffic, either mask accepted because the
+       host cannot see the edge). The exact edge is not tested.
+   * - LR-8
+     - The specification and the plan named different edges for the value that a
+       ``STOP_COUNT`` read returns.
+     - low
+     - Both give the count of the second edge before the edge at which the read
+       takes effect.
+     - ``stop_limit``: reads during traffic accept the values that the count held
+       during the access
+   * - LR-9
+     - A limit of 0 also reads 0, so a read of 0x0007 that returns 0 does not prove
+       a 1.1 block.
+     - low
+     - The integration notes give the probe right after a core reset, when a 1.2
+       block reads 1 and a 1.1 block reads 0 and sets ``ERROR[2]``.
+     - ``stop_limit`` (1 after reset); the released bench on the 1.1 netlist
+   * - LR-10
+     - New flip-flops change the chains' lengths and, where the count is odd, their
+       polarity, so checks that read the 1.1 chain list fail.
+     - low
+     - The ECO writes its own chain list, which the scan simulation, the floorplan
+       check and the hand-off read.
+     - ``make scan-sim`` and ``make check-floorplan-eco`` on the ECO's layout
+   * - LR-11
+     - The plan did not name the ECO's sign-off configuration, a new measure of the
+       stop latency, or what make does when the rebuilt 1.1 DEF differs.
+     - low
+     - The plan names all three. make stops before the ECO on a digest difference,
+       and the check was seen to fail on a DEF with one line added.
+     - ``make gate-sim`` on the ECO's netlist (latency 5); ``make eco-start``
