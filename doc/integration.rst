@@ -22,7 +22,10 @@ fresh timer and compares the worst setup and hold slack of every mode and corner
 with the sign-off report of the same layout (``HANDOFF_SIGNOFF``, by default
 ``build/signoff/fce/report.json``). It stops on any difference, on a slack more
 than 2 ps from sign-off's, on a report of another layout, and on a delivered file
-that names a folder of the build machine.
+that names a folder of the build machine. Release 1.2 is the ECO of release 1.1,
+and ``make signoff`` builds its views from the ECO's layout (``HANDOFF_LAYOUT``
+``build/eco/layout``, the ECO's chain list, and the report of
+``signoff/fce_eco.toml``).
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +205,7 @@ layout of commit 244cfd9. The chip must therefore
 deliver the two shift clocks to the pins within 13 ps of each other, less its own
 uncertainty.
 
-.. list-table:: Clock insertion delay and skew in ps, layout of commit 244cfd9
+.. list-table:: Clock insertion delay and skew in ps, ECO layout of release 1.2 (run of commit 0b88bcb)
    :header-rows: 1
 
    * - Clock and corner
@@ -212,41 +215,43 @@ uncertainty.
      - Skew
    * - ``clk`` SS
      - 202.5
-     - 231.2
-     - 250.3
-     - 47.8
+     - 231.3
+     - 251.2
+     - 48.7
    * - ``clk`` TT
      - 150.5
-     - 171.8
-     - 188.2
-     - 37.7
+     - 171.9
+     - 188.1
+     - 37.6
    * - ``clk`` FF
      - 121.3
      - 138.9
      - 153.8
      - 32.5
    * - ``reg_clk`` SS
-     - 237.9
-     - 238.8
-     - 239.8
+     - 238.0
+     - 238.9
+     - 239.9
      - 1.9
    * - ``reg_clk`` TT
-     - 177.4
+     - 177.5
      - 178.2
-     - 178.8
+     - 178.9
      - 1.4
    * - ``reg_clk`` FF
      - 142.0
      - 142.7
-     - 143.3
+     - 143.4
      - 1.3
 
-The ``clk`` figures count the 11,692 flip-flops and the 12 memory clock pins, and
-the ``reg_clk`` figures its 88 flip-flops. The memory clock pins are the earliest
-sinks on purpose, about 20 ps before the mean at SS, which gives their 50 ps hold
-time most of what it needs. Each sink's latency is the middle of its
-early and late arrival with the block's derates. ``make clock-report`` gives the
-figures of ``clk``. The limits are 350 ps of insertion and 80 ps of skew.
+The ``clk`` figures count the 11,726 flip-flops, 34 of them added by the ECO, and
+the 12 memory clock pins, and the ``reg_clk`` figures its 88 flip-flops. The memory
+clock pins are the earliest sinks on purpose, about 20 ps before the mean at SS,
+which gives their 50 ps hold time most of what it needs. Each sink's latency is
+the middle of its early and late arrival with the block's derates. ``make
+clock-report`` gives the figures, with ``CLOCK_NAME=reg_clk`` for the register
+clock and ``CLOCK_LAYOUT`` for the layout. The limits are 350 ps of insertion and
+80 ps of skew.
 
 Port budgets
 ------------
@@ -378,6 +383,14 @@ longer while a column map walk, a counter clear or a busy memory delays it. The
 register map and the waits are in the interface specification (Laager-FCE
 interface, Register port and Register map).
 
+Software can tell a release 1.2 block by reading ``STOP_LIMIT`` (0x0007) right
+after a core reset. A 1.2 block returns 1. A block of an earlier release has no
+register there: the read returns 0 and sets ``ERROR[2]``, which software then
+clears by writing 4 to ``ERROR``. The probe must come before any write to
+``STOP_LIMIT``, since a 1.2 block also reads 0 once 0 has been written. With
+``STOP_LIMIT`` at its reset value the block behaves as release 1.1, so test
+programs that never write it run unchanged.
+
 Scan
 ----
 
@@ -389,7 +402,9 @@ east, chain 0 at the west. After the clock tree is built, the flip-flops of each
 chain that share a leaf of the tree follow each other, so the order is no longer
 one of location. ``fce_top_scan_chains.txt`` gives it. Chain 15, at the east edge, ends with the 88 ``reg_clk``
 flip-flops behind the lockup latch ``scan_lockup``, a latch that is transparent
-while ``clk`` is low.
+while ``clk`` is low. The ECO of release 1.2 put each of its 34 new flip-flops right
+behind a register on the same clock leaf, in chains 9, 10 and 11, which are now up
+to 19 flip-flops longer than the others.
 
 ASAP7's scan flip-flop has only an inverted output, so every stage inverts the
 shifted bit and a chain of odd length delivers the complement of what entered it.
@@ -400,7 +415,7 @@ In functional operation ``scan_en`` must be held at 0. In the shift mode it is a
 input timed like the other scan ports, with 4.0 ns of budget on the 100 MHz shift
 clock, and both clock pins carry that clock.
 
-.. list-table:: Scan chains, layout of commit 244cfd9
+.. list-table:: Scan chains, ECO layout of release 1.2 (run of commit 0b88bcb)
    :header-rows: 1
 
    * - Chains
@@ -409,9 +424,18 @@ clock, and both clock pins carry that clock.
    * - 0 to 3
      - 737 each
      - inverted
-   * - 4 to 14
+   * - 4 to 8, 12 to 14
      - 736 each
      - true
+   * - 9
+     - 740
+     - true
+   * - 10
+     - 747
+     - inverted
+   * - 11
+     - 755
+     - inverted
    * - 15
      - 736: 648 on ``clk``, the lockup latch, 88 on ``reg_clk``
      - true

@@ -197,5 +197,38 @@ standard-cell area at that stage.
      - 2.0% / 2.1%
      - 8,975 (cells alone)
      - 13_release_1_1
+   * - ECO, clear through the count's adder (trial)
+     - before 80b12cf
+     - ECO, flow timing
+     - -48.5 (flow, after three repair rounds)
+     - -48.5
+     - +8.1 (FF, flow)
+     - 13
+     - 8 router, between macro obstructions
+     -
+     -
+     - 14_release_1_2
+   * - ECO, outcomes from the registers, setup margin 50 ps, four per leaf (trial)
+     - 52db1f5
+     - ECO, flow timing, partial sign-off
+     - +57.8 (flow)
+     - 0
+     - +8.1 (FF, flow)
+     - 0
+     - 8 router, between macro obstructions
+     -
+     - 9,019 (cells alone)
+     - 14_release_1_2
+   * - Whole sign-off of release 1.2 (ECO), SIGNOFF PASS
+     - 0b88bcb
+     - sign-off
+     - +88.9
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 2.0% / 2.1%
+     - 9,019 (cells alone)
+     - 14_release_1_2
 
 ``signoff.csv`` is written by the sign-off command's ``--record``.

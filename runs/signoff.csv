@@ -16,3 +16,20 @@ fce,setup_slack_ns,0.216132
 fce,synth_cells,45880
 fce,timed_endpoints,60600
 fce,wire_length_um,520771
+fce_eco,bench_compared_gbps,921.7
+fce_eco,bench_stop_latency_cycles,5
+fce_eco,bench_traffic_end_ns,11256.4
+fce_eco,bench_traffic_start_ns,7888.4
+fce_eco,cell_area_um2,9019.44
+fce_eco,core_area_um2,21420
+fce_eco,die_area_um2,22096.6
+fce_eco,excepted_endpoints,176
+fce_eco,exceptions,13
+fce_eco,hold_slack_ns,0.005947
+fce_eco,max_delays_ns,1.111
+fce_eco,period_ns,1.111
+fce_eco,power_mw,49.2496
+fce_eco,setup_slack_ns,0.088852
+fce_eco,synth_cells,46228
+fce_eco,timed_endpoints,60770
+fce_eco,wire_length_um,524378
