@@ -222,3 +222,14 @@ netlist. Its verdict was seen to fail on a log with one unexplained error added.
 The sign-off report's figures were recorded in ``runs/signoff.csv`` as the rows of
 ``fce_eco``; the rows of ``fce`` are release 1.1's.
 
+``signoff run signoff/fce_eco.toml --release -j 12`` then ran in the same clone at
+commit 771f9d2, which adds only the records above, on the same build:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2420 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fce_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal the first run's. Release 1.2 is that commit, 771f9d2.

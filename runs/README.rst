@@ -230,5 +230,16 @@ standard-cell area at that stage.
      - 2.0% / 2.1%
      - 9,019 (cells alone)
      - 14_release_1_2
+   * - Release run of 1.2, --release, SIGNOFF PASS
+     - 771f9d2
+     - sign-off
+     - +88.9
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 2.0% / 2.1%
+     - 9,019 (cells alone)
+     - 14_release_1_2
 
 ``signoff.csv`` is written by the sign-off command's ``--record``.

@@ -70,8 +70,16 @@ timed on their typical-only views with a 10% derate.
 
 ## Release 1.2
 
-Laager-FCE 1.2 is the commit that records the run above; its build inputs are
-those of commit 0b88bcb.
+Laager-FCE 1.2 is commit 771f9d2. It was built by `make signoff` from a clean
+clone of commit 0b88bcb, which ended SIGNOFF PASS of `signoff/fce_eco.toml` with
+every project check passing. Commit 771f9d2 adds only the records of that run (the
+recorded figures, the run record, the pictures and the documents' figures), so
+its build inputs are those of 0b88bcb. `signoff run signoff/fce_eco.toml
+--release` then ran in the same clone at 771f9d2 on that build and ended **SIGNOFF
+PASS** with 30 checks passing, the recorded figures compared too; every figure is
+the same in both runs. Nothing is open, and the release lists no open item.
+Releases 1.1 (commit 0a998f8) and 1.0 (commit 0fc85cf) stay buildable from their
+commits, and their figures stand below as history.
 
 Release 1.2 adds two registers in region 0, so that a test program can collect a
 number of fails before the sequencer stops (interface specification, Control and
