@@ -260,7 +260,8 @@ its commit.
 ## Use
 
 The flow needs the installed tools named in [tools/README.rst](tools/README.rst),
-OpenROAD, KLayout, Verilator and the `signoff` command, which is the project's
+OpenROAD, KLayout, Verilator, the `z3` solver and Python with NumPy (for the
+ECO's patch script), and the `signoff` command, which is the project's
 sign-off. Only a sign-off run that ends `SIGNOFF PASS` signs the design off.
 
 | Command | Does |
