@@ -5,7 +5,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: all tech synth equiv equiv-synth slvt early floorplan place ci-flow ci signoff lane-hold-sim clean FORCE
+.PHONY: all tech synth equiv equiv-synth equiv-final slvt early floorplan place ci-flow ci signoff lane-hold-sim clean FORCE
 all: synth
 
 # Each stage hangs on a stamp that holds the hash of its inputs. The stamp is
@@ -65,6 +65,13 @@ build/eq/synth/run.log: build/stamps/equiv-synth.sha256 build/synth/$(TOP).v
 equiv: build/eq/placed/run.log
 equiv-synth: build/eq/synth/run.log
 
+# equivalence of the final netlist with the RTL
+FINAL_NETLIST ?= build/layout/final.v
+
+equiv-final:
+	@test -f $(FINAL_NETLIST) || { echo "$@: FAIL $(FINAL_NETLIST) is missing"; exit 1; }
+	$(call prove_equal,$(FINAL_NETLIST),build/eq/final,build/synth/stages)
+
 # no SLVT instance in any netlist or layout given
 SLVT_INPUTS ?= build/synth/$(TOP).v
 
@@ -91,9 +98,6 @@ include flow/backend.mk
 # scan shift and four-state reset simulations of a netlist
 include flow/checks.mk
 include flow/handoff.mk
-
-# the functional change of release 1.2 on the routed database of release 1.1
-include flow/eco.mk
 
 # A disabled lane's pipeline registers must hold under traffic. The check looks
 # inside the design, which sign-off's bench runs may not, so it runs on its own.

@@ -22,7 +22,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "reg_clk", "period_ns": 8.0, "target_ns": 8.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
@@ -50,7 +50,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=lanes",
-      "+test=registers"
+      "+test=registers",
+      "+test=stop_limit"
     ]
   },
   "spec": "doc/interface.rst",

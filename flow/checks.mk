@@ -106,20 +106,4 @@ gate-sim: $(DFT_DIR)/cells/asap7_lvt.v
 	echo "gate-sim: $$verdict $(GATE_NETLIST), bench $$bench, stop latency $${latency:-not measured}$${latency:+ cycles}, limit $(STOP_LATENCY_LIMIT), $$vcd, $$(($$(date +%s) - start)) s"; \
 	test $$verdict = PASS
 
-# Every run of the release 1.1 testbench on a netlist. A run that fails must be
-# listed, with the error lines that the change of release 1.2 explains.
-RELEASED_RUN = $(DFT_DIR)/released/$(subst /,_,$(basename $(GATE_NETLIST)))
-RELEASED_DESIGN := design.json
-RELEASED_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASED_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
-RELEASED_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("$(RELEASED_DESIGN)"))["bench"]["plusargs"] if a.startswith("+test=")))' 2>/dev/null)
-
-released-bench-sim: $(DFT_DIR)/cells/asap7_lvt.v
-	@test -n "$(RELEASED_TESTS)" || { echo "$@: FAIL $(RELEASED_DESIGN) lists no tests"; exit 1; }
-	@$(call netlist_files,$(GATE_NETLIST),$(filter-out $(MACRO_MODELS),$(RELEASED_BENCH)) tb/fce_gate_tb.sv,$(RELEASED_RUN)/files.f)
-	@printf '+incdir+%s\n' tb >> $(RELEASED_RUN)/files.f
-	@for test in $(RELEASED_TESTS); do \
-		$(call simulate_netlist,$(RELEASED_RUN)/files.f,fce_gate_tb,$(RELEASED_RUN)/$$test.log,$(SIM_SEED),+test=$$test); \
-	done; \
-	python3 scripts/released_bench.py eco/released_bench.txt $(RELEASED_RUN) $(RELEASED_TESTS)
-
-.PHONY: scan-sim xprop-sim gate-sim released-bench-sim
+.PHONY: scan-sim xprop-sim gate-sim

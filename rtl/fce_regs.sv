@@ -21,8 +21,10 @@ module fce_regs #(
   output logic [LANES-1:0]    lane_enable,
   output logic [4:0]          stop_mask,
   output logic                stop_clear,
+  output logic [15:0]         stop_limit,
   input  logic                fail_stop,
   input  logic [LANES-1:0]    stop_lanes,
+  input  logic [15:0]         stop_count,
 
   output logic                matrix_store,
   output logic [5:0]          matrix_word,
@@ -56,9 +58,11 @@ module fce_regs #(
     COMMIT
   } state_t;
 
+  // PLAIN has no effect in the sequencer: a read of a write-only register, and
+  // every access to the stop limit and count, whose own select picks the word.
   typedef enum logic [3:0] {
     UNMAPPED,
-    WRITE_ONLY,
+    PLAIN,
     LANE_ENABLE,
     STOP_MASK,
     STOP_STATUS,
@@ -137,15 +141,17 @@ module fce_regs #(
     decoded = UNMAPPED;
     case (region)
       4'h0: begin
-        if (address_q[11:3] == 9'd0) begin
-          case (offset[2:0])
-            3'd0: decoded = LANE_ENABLE;
-            3'd1: decoded = STOP_MASK;
-            3'd2: decoded = STOP_STATUS;
-            3'd3: decoded = write_q ? UNMAPPED : STATUS;
-            3'd4: decoded = ERROR;
-            3'd5: decoded = write_q ? UNMAPPED : CONFIG;
-            3'd6: decoded = write_q ? CLEAR : WRITE_ONLY;
+        if (address_q[11:4] == 8'd0) begin
+          case (offset[3:0])
+            4'd0: decoded = LANE_ENABLE;
+            4'd1: decoded = STOP_MASK;
+            4'd2: decoded = STOP_STATUS;
+            4'd3: decoded = write_q ? UNMAPPED : STATUS;
+            4'd4: decoded = ERROR;
+            4'd5: decoded = write_q ? UNMAPPED : CONFIG;
+            4'd6: decoded = write_q ? CLEAR : PLAIN;
+            4'd7: decoded = PLAIN;
+            4'd8: decoded = write_q ? UNMAPPED : PLAIN;
             default: decoded = UNMAPPED;
           endcase
         end
@@ -167,7 +173,7 @@ module fce_regs #(
             8'd1: decoded = write_q ? UNMAPPED : LOG_DROPPED;
             8'd2: decoded = write_q ? UNMAPPED : LOG_RECORD;
             8'd3: decoded = write_q ? UNMAPPED : LOG_RECORD;
-            8'd4: decoded = write_q ? LOG_POP : WRITE_ONLY;
+            8'd4: decoded = write_q ? LOG_POP : PLAIN;
             default: decoded = UNMAPPED;
           endcase
         end
@@ -353,21 +359,48 @@ module fce_regs #(
     end
   end
 
+  // stop limit and count select, set with the kind
+  logic limit_select;
+  logic count_select;
+
   always_ff @(posedge clk) begin
+    if (reset || port_reset_sync) begin
+      limit_select <= 1'b0;
+      count_select <= 1'b0;
+    end else if (state == DECODE) begin
+      limit_select <= address_q == 16'h0007;
+      count_select <= address_q == 16'h0008;
+    end
+  end
+
+  // The word of the other kinds stays a signal of its own, so that the stop
+  // words join it at the register as a select in front.
+  (* keep *) logic [31:0] kind_result;
+
+  always_comb begin
     case (kind)
-      LANE_ENABLE: result <= enable_word;
-      STOP_MASK: result <= {27'd0, stop_mask};
-      STOP_STATUS: result <= stop_word;
-      STATUS: result <= status_word;
-      ERROR: result <= {28'd0, error};
-      CONFIG: result <= 32'(LANES);
-      MATRIX_READ: result <= lane_matrix;
-      COUNTER: result <= lane_counter;
-      LOG_STATUS: result <= lane_log_status;
-      LOG_DROPPED: result <= lane_log_dropped;
-      LOG_RECORD: result <= lane_record;
-      default: result <= 32'd0;
+      LANE_ENABLE: kind_result = enable_word;
+      STOP_MASK: kind_result = {27'd0, stop_mask};
+      STOP_STATUS: kind_result = stop_word;
+      STATUS: kind_result = status_word;
+      ERROR: kind_result = {28'd0, error};
+      CONFIG: kind_result = 32'(LANES);
+      MATRIX_READ: kind_result = lane_matrix;
+      COUNTER: kind_result = lane_counter;
+      LOG_STATUS: kind_result = lane_log_status;
+      LOG_DROPPED: kind_result = lane_log_dropped;
+      LOG_RECORD: kind_result = lane_record;
+      default: kind_result = 32'd0;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (limit_select)
+      result <= {16'd0, stop_limit};
+    else if (count_select)
+      result <= {16'd0, stop_count};
+    else
+      result <= kind_result;
   end
 
   // the matrix word counts as written once it is stored
@@ -410,6 +443,13 @@ module fce_regs #(
   assign mask_write = commit && kind == STOP_MASK && write_q;
   assign stop_clear = commit && kind == STOP_STATUS && write_q && write_data_q[0];
   assign log_pop = commit && kind == LOG_POP ? lane_select : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      stop_limit <= 16'd1;
+    else if (commit && limit_select && write_q)
+      stop_limit <= write_data_q[15:0];
+  end
 
   always_ff @(posedge clk) begin
     if (reset)

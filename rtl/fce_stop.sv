@@ -12,7 +12,9 @@ module fce_stop #(
 
   input  logic [4:0]         stop_mask,
   input  logic               stop_clear,
+  input  logic [15:0]        stop_limit,
   output logic [LANES-1:0]   stop_lanes,
+  output logic [15:0]        stop_count,
 
   output logic [LANES-1:0]   fail_valid,
   output logic [6*LANES-1:0] fail_class,
@@ -54,14 +56,50 @@ module fce_stop #(
     end
   end
 
-  // a request at the edge of a clear wins
+  // requests counted at this edge
+  logic [$clog2(LANES+1)-1:0] added;
+  logic [16:0]    gap;
+  logic [LANES:0] reaches;
+  logic [LANES:0] saturates;
+  logic           reached;
+  logic           reached_after_clear;
+
+  always_comb begin
+    added = '0;
+    for (int l = 0; l < LANES; l++) begin
+      added = added + $bits(added)'(request[l]);
+    end
+  end
+
+  // The requests and the clear come late in the cycle, so the distance from the
+  // count to the limit and to saturation is worked out from the registers alone,
+  // and the requests only pick one of the outcomes. The count is compared before
+  // saturation, so a limit of 0 acts as 1. A request at the edge of a clear
+  // counts into the new count.
+  assign gap = {1'b0, stop_limit} - {1'b0, stop_count};
+
+  for (genvar k = 0; k <= LANES; k++) begin : g_outcome
+    assign reaches[k] = $signed(gap) <= $signed(17'(k));
+    assign saturates[k] = {1'b0, stop_count} + 17'(k) > 17'hffff;
+  end
+
+  assign reached = |request && reaches[added];
+  assign reached_after_clear = |request && 16'(added) >= stop_limit;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       fail_stop <= 1'b0;
       stop_lanes <= '0;
+      stop_count <= 16'd0;
     end else begin
-      fail_stop <= (fail_stop && !stop_clear) || |request;
       stop_lanes <= (stop_lanes & ~{LANES{stop_clear}}) | request;
+      if (stop_clear) begin
+        fail_stop <= reached_after_clear;
+        stop_count <= 16'(added);
+      end else begin
+        fail_stop <= fail_stop || reached;
+        stop_count <= saturates[added] ? 16'hffff : stop_count + 16'(added);
+      end
     end
   end
 

@@ -73,6 +73,8 @@ module fce_top #(
   logic [4:0]          stop_mask;
   logic                stop_clear;
   logic [LANES-1:0]    stop_lanes;
+  logic [15:0]         stop_limit;
+  logic [15:0]         stop_count;
   logic                matrix_store;
   logic [5:0]          matrix_word;
   logic [31:0]         matrix_data;
@@ -112,8 +114,10 @@ module fce_top #(
     .lane_enable(lane_enable),
     .stop_mask(stop_mask),
     .stop_clear(stop_clear),
+    .stop_limit(stop_limit),
     .fail_stop(fail_stop),
     .stop_lanes(stop_lanes),
+    .stop_count(stop_count),
     .matrix_store(matrix_store),
     .matrix_word(matrix_word),
     .matrix_data(matrix_data),
@@ -226,7 +230,9 @@ module fce_top #(
     .link(s3_link),
     .stop_mask(stop_mask),
     .stop_clear(stop_clear),
+    .stop_limit(stop_limit),
     .stop_lanes(stop_lanes),
+    .stop_count(stop_count),
     .fail_valid(fail_valid),
     .fail_class(fail_class),
     .fail_link(fail_link),

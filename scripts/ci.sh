@@ -35,8 +35,6 @@ signoff_verdict() {
 
 step function signoff_verdict signoff/fce.toml build/ci/function \
     --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j 4
-step eco-function bash -c "make eco-sources && signoff run signoff/fce_eco.toml --only lock,design,bench \
-    --out build/ci/eco_function -j 4"
 step lane-hold make lane-hold-sim
 step flow make ci-flow
 step equivalence make equiv

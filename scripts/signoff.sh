@@ -1,6 +1,5 @@
 #!/bin/bash
-# Builds release 1.1 from its sources to GDS, applies the functional ECO of
-# release 1.2 to its routed database, then runs the whole sign-off of the ECO's
+# Builds the block from its sources to GDS, then runs the whole sign-off of the
 # layout and the project's own checks of it. Each check's output is kept in
 # build/signoff_checks, and one summary line ends the run.
 set -u
@@ -27,35 +26,29 @@ step() {
 }
 
 if ! make ci-flow final gds; then
-    echo "signoff: the layout of release 1.1 did not reach GDS"
-    exit 1
-fi
-if ! make eco-start eco eco-gds; then
-    echo "signoff: the ECO of release 1.2 did not reach GDS"
+    echo "signoff: the layout did not reach GDS"
     exit 1
 fi
 
-eco=build/eco/layout
-changed=(DESIGN_JSON=eco/design.json)
+layout=build/layout
 
 # The committed feed points must lie on the straps of the layout just built.
-step bump-sites bash -c "python3 scripts/bump_sites.py $eco/final.def build/signoff_checks/fce_bumps.toml \
+step bump-sites bash -c "python3 scripts/bump_sites.py $layout/final.def build/signoff_checks/fce_bumps.toml \
     && cmp build/signoff_checks/fce_bumps.toml signoff/fce_bumps.toml"
-step sign-off signoff run signoff/fce_eco.toml -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-}
-step equivalence make eco-equiv
-step lane-hold make lane-hold-sim "${changed[@]}"
-step stop-latency make gate-sim "${changed[@]}" GATE_NETLIST=$eco/final.v
-step released-bench make released-bench-sim GATE_NETLIST=$eco/final.v
-step scan-shift make scan-sim SCAN_NETLIST=$eco/final.v SCAN_CHAINS=$eco/scan_chains_eco.txt
-step reset-four-state make xprop-sim XPROP_NETLIST=$eco/final.v
-step slvt make slvt SLVT_INPUTS=$eco/final.v
-step clock make clock-report CLOCK_LAYOUT=$eco
-step register-clock make clock-report CLOCK_LAYOUT=$eco CLOCK_NAME=reg_clk
-step synchronizers make sync-check SYNC_DB=$eco/final.odb
-step hold-cells make hold-check HOLD_DB=$eco/final.odb
-step floorplan make check-floorplan-eco
-step handoff make handoff HANDOFF_LAYOUT=$eco HANDOFF_CHAINS=$eco/scan_chains_eco.txt \
-    HANDOFF_SIGNOFF=build/signoff/fce_eco/report.json
+step frame make frame-check
+step sign-off signoff run signoff/fce.toml -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-}
+step equivalence make equiv-final
+step lane-hold make lane-hold-sim
+step stop-latency make gate-sim GATE_NETLIST=$layout/final.v
+step scan-shift make scan-sim SCAN_NETLIST=$layout/final.v SCAN_CHAINS=$layout/scan_chains_cts.txt
+step reset-four-state make xprop-sim XPROP_NETLIST=$layout/final.v
+step slvt make slvt SLVT_INPUTS=$layout/final.v
+step clock make clock-report
+step register-clock make clock-report CLOCK_NAME=reg_clk
+step synchronizers make sync-check
+step hold-cells make hold-check
+step floorplan make check-floorplan
+step handoff make handoff
 
 for name in "${failures[@]}"; do
     echo "signoff: failed: $name"

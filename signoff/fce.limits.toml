@@ -1,3 +1,8 @@
+# Speed grade 1.0 GHz, from release 2.0 on. Four HBM3E pseudo-channels of 32
+# bits at 8.0 Gb/s per pin deliver 1,024 Gb/s, which the block compares at one
+# 256-bit burst per lane per cycle on a 1.0 ns core clock. The port budgets are
+# the neighbours' path delays in picoseconds and stay as they were at 1.111 ns.
+# Releases 1.0 to 1.2 were held to 1.111 ns and 819.2 Gb/s.
 kind = "block"
 kit = "asap7"
 cells = 104000
@@ -10,9 +15,10 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 # The power run already counts each memory's own Liberty power, which on the
-# workload is about 4.97 mW for the register file (both clock pins at 900 MHz
-# and its leakage) and about 2.6 mW for the log memory. These figures add the
-# rest of the specification's 5 mW and 3 mW, rounded up.
+# workload at 900 MHz is about 4.97 mW for the register file (both clock pins
+# and its leakage) and about 2.6 mW for the log memory, and about a ninth more
+# at 1.0 GHz. These figures add the rest of the specification's 5 mW and 3 mW,
+# rounded up, and stay above it at 1.0 GHz.
 [power]
 macro_mw.fakeregfile_64x64 = 0.1
 macro_mw.fakeram_256x64 = 0.5
@@ -32,7 +38,7 @@ role = "fast"
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.0
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]
@@ -93,7 +99,7 @@ load_ff = 4.0
 
 [[goal]]
 figure = "bench_compared_gbps"
-min = 819.2
+min = 1024.0
 
 [[goal]]
 figure = "bench_stop_latency_cycles"

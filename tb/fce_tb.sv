@@ -110,13 +110,6 @@ module fce_tb;
   int unsigned reset_high_edge;
 
   // stop tracking
-  bit stop_next;
-  bit [L-1:0] stop_next_lanes;
-  bit stop_state;
-  bit clear_window;
-  bit clear_seen;
-  bit clear_hide_possible;
-  bit [L-1:0] clear_window_lanes;
   bit first_stop_found;
   bit first_stop_measured;
   int unsigned first_stop_capture;
@@ -266,13 +259,10 @@ module fce_tb;
     if (accepted_bursts == 1)
       first_accept_edge = p.capture_edge;
     last_accept_edge = p.capture_edge;
-    if (stop_request(p.result, model.stop_mask)) begin
-      stop_next = 1'b1;
-      stop_next_lanes[l] = 1'b1;
-      if (!first_stop_found) begin
-        first_stop_found = 1'b1;
-        first_stop_capture = p.capture_edge;
-      end
+    model.judge_stop(l, p.result);
+    if (stop_request(p.result, model.stop_mask) && !first_stop_found) begin
+      first_stop_found = 1'b1;
+      first_stop_capture = p.capture_edge;
     end
   endfunction
 
@@ -327,39 +317,27 @@ module fce_tb;
                      l, seen_valid, seen_class, seen_link, expect_valid, expect_class, expect_link));
   endfunction
 
-  function automatic void check_stop(bit due, bit [L-1:0] due_lanes);
-    bit seen;
-    bit without_clear;
-    bit with_clear;
+  function automatic void check_stop();
+    logic seen;
+    bit in_reset;
     seen = fail_stop;
-    if (core_in_reset(edge_now)) begin
-      stop_state = 1'b0;
-    end else begin
-      if (clear_window && !clear_seen) begin
-        without_clear = due | stop_state;
-        with_clear = due;
-        if (without_clear == with_clear)
-          clear_hide_possible = 1'b1;
-        else if (seen === with_clear) begin
-          clear_seen = 1'b1;
-          stop_state = 1'b0;
-          model.clear_stop();
-        end
+    in_reset = core_in_reset(edge_now);
+    if (!in_reset) begin
+      model.stop_edge();
+      if (model.stop_states.size() > STOP_STATES_LIMIT) begin
+        fail($sformatf("bench: %0d stop states to follow", model.stop_states.size()));
+        finish_bench();
       end
-      if (due) begin
-        stop_state = 1'b1;
-        for (int l = 0; l < L; l++)
-          if (due_lanes[l])
-            model.raise_stop(l);
-      end
-      if (clear_window && !clear_seen)
-        clear_window_lanes |= due_lanes;
-      model.stop_flag = stop_state;
     end
     if (edge_now < 3)
       return;
-    if (seen !== stop_state)
-      fail($sformatf("fail_stop %b, expected %b", seen, stop_state));
+    if ($isunknown(seen))
+      fail($sformatf("fail_stop %b", seen));
+    else if (in_reset) begin
+      if (seen !== 1'b0)
+        fail("fail_stop 1 in the core reset");
+    end else if (!model.stop_observe(seen))
+      fail($sformatf("fail_stop %b, expected %b", seen, model.stop_flag()));
     if (first_stop_found && !first_stop_measured && seen === 1'b1) begin
       first_stop_measured = 1'b1;
       stop_latency = int'(edge_now - first_stop_capture);
@@ -418,19 +396,13 @@ module fce_tb;
   endfunction
 
   function automatic void core_cycle();
-    bit due;
-    bit [L-1:0] due_lanes;
     edge_now++;
-    due = stop_next;
-    due_lanes = stop_next_lanes;
-    stop_next = 1'b0;
-    stop_next_lanes = '0;
     if (edge_now == reset_low_edge + 2) begin
+      if (model.stop_write_kind != STOP_WRITE_NONE)
+        fail("bench: core reset inside a write to the stop unit");
       model.core_reset();
       foreach (lane_mode[l])
         lane_mode[l] = MODE_DROP;
-      if (clear_window)
-        fail("bench: core reset inside a STOP_STATUS clear");
     end
     for (int l = 0; l < L; l++)
       check_lane(l);
@@ -438,7 +410,7 @@ module fce_tb;
     for (int l = 0; l < L; l++)
       check_hold(l);
 `endif
-    check_stop(due, due_lanes);
+    check_stop();
     drive_reset();
     for (int l = 0; l < L; l++)
       drive_lane(l);
@@ -557,26 +529,25 @@ module fce_tb;
     host_drop();
   endtask
 
-  // A STOP_STATUS clear acts at an edge that the host cannot see, so fail_stop may fall
-  // at any edge of the access unless a stop request meets the clear there.
-  task automatic stop_clear_open();
-    clear_window = 1'b1;
-    clear_seen = 1'b0;
-    clear_hide_possible = 1'b0;
-    clear_window_lanes = '0;
-  endtask
-
-  function automatic void stop_clear_close();
-    if (!clear_seen) begin
-      if (!clear_hide_possible)
-        fail("STOP_STATUS clear had no effect");
-      else begin
-        model.stop_lanes_known = ~clear_window_lanes;
-        model.stop_lanes &= clear_window_lanes;
-      end
-    end
-    clear_window = 1'b0;
+  // STOP_STATUS clears, STOP_LIMIT and STOP_MASK writes act at an edge that the host
+  // cannot see, so the model follows every edge of the access.
+  function automatic void stop_write_open(bit [15:0] addr, bit [31:0] data);
+    model.stop_write_open(model.stop_write_of(addr, data), data);
   endfunction
+
+  function automatic void stop_write_close(bit [15:0] addr);
+    if (!model.stop_write_close())
+      fail($sformatf("write of %h had no effect at any edge of the access", addr));
+  endfunction
+
+  task automatic stop_read(bit [15:0] addr, output bit [31:0] rdata);
+    string expected;
+    model.stop_read_open(addr);
+    reg_transfer(1'b0, addr, 0, rdata);
+    expected = model.stop_values(addr);
+    if (!model.stop_read_close(rdata))
+      fail($sformatf("read of %h returned %h, expected %s", addr, rdata, expected));
+  endtask
 
   // Acceptance is uncertain for some cycles around an enable change, because the write
   // crosses from reg_clk. Only failing bursts are driven then, and fail_valid tells.
@@ -596,8 +567,6 @@ module fce_tb;
   function automatic bit [31:0] read_mask(bit [15:0] addr);
     bit [31:0] mask;
     mask = '1;
-    if (addr == ADDR_STOP_STATUS)
-      mask[8 +: L] = model.stop_lanes_known;
     if (addr == ADDR_STATUS)
       for (int l = 0; l < L; l++)
         if (traffic_on[l] || directed[l].size() > 0 || pending[l].size() > 0)
@@ -637,22 +606,27 @@ module fce_tb;
     bit [31:0] high;
     bit [63:0] record;
     bit [L-1:0] changing;
-    bit clearing;
+    bit stop_write;
+    if (access.kind != ACCESS_WRITE && access.kind != ACCESS_RECORD && model.is_stop_register(access.addr)) begin
+      stop_read(access.addr, rdata);
+      host_result = rdata;
+      return;
+    end
     case (access.kind)
       ACCESS_WRITE: begin
         changing = '0;
-        clearing = access.addr == ADDR_STOP_STATUS && access.data[0];
+        stop_write = model.stop_write_of(access.addr, access.data) != STOP_WRITE_NONE;
         if (access.addr == ADDR_LANE_ENABLE) begin
           changing = enable_change(access.data);
           set_lane_modes(changing, MODE_INFER, '0);
         end
-        if (clearing)
-          stop_clear_open();
+        if (stop_write)
+          stop_write_open(access.addr, access.data);
         reg_transfer(1'b1, access.addr, access.data, rdata);
         if (rdata != 0)
           fail($sformatf("write of %h returned data %h", access.addr, rdata));
-        if (clearing)
-          stop_clear_close();
+        if (stop_write)
+          stop_write_close(access.addr);
         else
           model.write_register(access.addr, access.data);
         if (access.addr == ADDR_LANE_ENABLE)
@@ -854,6 +828,8 @@ module fce_tb;
     read_check(ADDR_STOP_STATUS);
     read_check(ADDR_STATUS);
     read_check(ADDR_ERROR);
+    read_check(ADDR_STOP_LIMIT);
+    read_check(ADDR_STOP_COUNT);
   endtask
 
   task automatic check_everything(int drain_limit);
@@ -917,13 +893,6 @@ module fce_tb;
     reset_low_edge = 1;
     reset_high_edge = 0;
     reset_released = 1'b0;
-    stop_next = 1'b0;
-    stop_next_lanes = '0;
-    stop_state = 1'b0;
-    clear_window = 1'b0;
-    clear_seen = 1'b0;
-    clear_hide_possible = 1'b0;
-    clear_window_lanes = '0;
     first_stop_found = 1'b0;
     first_stop_measured = 1'b0;
     first_stop_capture = 0;
@@ -987,6 +956,7 @@ module fce_tb;
       "reg_reset": test_reg_reset(image);
       "lanes": test_lanes(image);
       "registers": test_registers(image);
+      "stop_limit": test_stop_limit(image);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
