@@ -1,5 +1,5 @@
 # core clock
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -69,7 +69,7 @@ set_output_delay {*}$register_port -min 0 $register_outputs
 # Every crossing between clk and reg_clk is bounded by one core period, counted
 # without clock latency, and has no hold check. The bound keeps a held word
 # settled before the two-flop synchronizer beside it lets the capture happen.
-set crossing_bound 1111
+set crossing_bound 1000
 
 # The request register in reg_clk feeds the first stage of its synchronizer in clk.
 set_max_delay $crossing_bound -ignore_clock_latency -to [get_cells {u_regs.u_request_sync.meta*}]

@@ -6,7 +6,7 @@ GDS_TECH_FILE ?= build/tech/klayout/asap7.lyt
 -include build/tech/tech.mk
 -include tools/backend.mk
 
-.PHONY: cts route eco final gds clock-report hold-report hold-check sync-check
+.PHONY: cts route eco final gds frame-check clock-report hold-report hold-check sync-check
 
 STAGE_INPUTS = flow/stage.tcl build/tech/tech.tcl constraints/fce_func.sdc constraints/fce_shift.sdc
 
@@ -66,8 +66,27 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sha256 $(LAYOUT_DIR)/7_eco.odb
 
 final: $(LAYOUT_DIR)/final.odb
 
+# The outline and the pins are frozen, so the GDS is written only from a layout
+# whose DIEAREA line and PINS section have the recorded digest.
+FRAME_DEF ?= $(LAYOUT_DIR)/final.def
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.odb
+
+frame-check: $(FRAME_DEF) flow/frame.sha256
+	@expected=$$(awk '/^[0-9a-f]+ / {print $$1}' flow/frame.sha256); \
+	actual=$$(awk '/^DIEAREA/ {print; next} /^PINS / {inside = 1} inside {print} /^END PINS/ {inside = 0}' $< \
+		| sha256sum | cut -d' ' -f1); \
+	pins=$$(grep -c '^PINS ' $<); \
+	if [ -n "$$expected" ] && [ "$$pins" -eq 1 ] && [ "$$expected" = "$$actual" ]; then \
+		echo "frame-check: PASS $< has the outline and pins of release 1.2"; \
+	else \
+		echo "frame-check: FAIL $< differs from release 1.2 in DIEAREA or PINS (sha256 $$actual, expected $${expected:-none})"; \
+		exit 1; \
+	fi
+
 # The macros have no layout of their own and stay empty cells in the GDS.
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb scripts/gds_merge.py
+	$(MAKE) --no-print-directory frame-check FRAME_DEF=$(LAYOUT_DIR)/final.def
 	klayout -zz -r scripts/gds_merge.py -rd def_file=$(LAYOUT_DIR)/final.def \
 		-rd gds_files="$(CELL_GDS)" -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 		-rd tech_file=$(GDS_TECH_FILE) -rd top=$(TOP) -rd out_file=$@ \

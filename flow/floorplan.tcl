@@ -64,18 +64,12 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
-# The die is 2:1 with an even margin m round the core, so its width w solves
-# (w - 2m)(w/2 - 2m) = A for the core area A. The margin is a whole number of rows and
-# sites, which keeps the M2 track pattern in step with the rows.
-set utilization 0.52
+# The outline was sized at 52% starting utilization from the first synthesis, as a
+# 2:1 die with a margin of four rows round the core, and frozen with the RTL of
+# release 1.0. Later releases keep it, so that the block drops into the same slot.
 set margin [expr {4 * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_width [expr {3 * $margin + sqrt($margin * $margin + 2 * $core_target)}]
-
-# whole sites for each lane and for each quarter lane (the M9 pitch)
-set width_step [expr {4 * $lane_count * $site_width}]
-set core_width [expr {round(($die_width - 2 * $margin) / $width_step) * $width_step}]
-set core_height [expr {round(($die_width / 2 - 2 * $margin) / $row_height) * $row_height}]
+set core_width 208.224
+set core_height 102.870
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set core_x0 $margin

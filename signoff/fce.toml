@@ -32,14 +32,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
-# targets of release 1.1, below the limits
+# targets of release 2.0, below the limits
 [[goal]]
 figure = "cell_area_um2"
-max = 9050
+max = 9250
 
 [[goal]]
 figure = "power_mw"
-max = 50.2
+max = 56.0
 
 [power]
 mode = "func"
