@@ -6,7 +6,3 @@ export CTS_ARGS = -max_skew 50
 # thousand cells at the route stage. With this option it mends only the ends that
 # miss the margin.
 export HOLD_REPAIR_ARGS = -hold_missed_only
-
-# The functional ECO keeps every cell of the routed design where it is. The
-# router's repair otherwise also moves cells to shorten wires.
-export ECO_REPAIR_ARGS = -skip_cell_moves
