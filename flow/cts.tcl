@@ -135,7 +135,7 @@ repair_timing -setup -setup_margin $setup_margin
 # in place of its port buffer gives. The buffer steps up through the delay cells
 # until its bit meets hold with the ECO's margin, since a larger delay cell costs
 # no instance and a cell that the ECO adds later does.
-set port_hold_target 8
+set port_hold_target 9
 set port_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]

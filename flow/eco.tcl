@@ -13,11 +13,11 @@ proc extract_routed {name} {
     report_stage $name
 }
 
-# Sign-off's extraction read hold at FF up to 6.4 ps lower than this one, endpoint
-# by endpoint, on the routed layouts of release 1.0 and of this flow, so hold is
-# mended below 7 ps, to 8 ps. Rerouting the repaired nets can leave an end under
-# the floor again, so a round repeats, three times at most.
-set hold_floor 7
+# Sign-off's extraction read hold at FF up to 7.9 ps lower than this one, endpoint
+# by endpoint, on the first routed layout at 1.0 ns, so hold is mended below 8 ps,
+# to 9 ps. Rerouting the repaired nets can leave an end under the floor again, so
+# a round repeats, three times at most.
+set hold_floor 8
 proc failing {} {
     expr {[worst_slack -max] < 0 || [worst_slack -min] < $::hold_floor
         || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}
@@ -32,7 +32,7 @@ if {![failing]} {
 
 set block [ord::get_db_block]
 set setup_margin 5
-set hold_margin 8
+set hold_margin 9
 for {set round 1} {$round <= 3} {incr round} {
     # cells and net pins as they stand
     set cells {}
