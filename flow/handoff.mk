@@ -15,8 +15,9 @@ HANDOFF_SDCS := $(HANDOFF_SCENES:%=$(HANDOFF_DIR)/fce_%.sdc)
 HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
 	$(HANDOFF_LIBS) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_DIR)/techsetup.tcl \
 	$(HANDOFF_DIR)/$(TOP)_scan_chains.txt
+HANDOFF_SLOW_PERIOD ?= 1111
 HANDOFF_CHECKS := $(HANDOFF_WORK)/slvt.log $(HANDOFF_WORK)/handoff_check.log $(HANDOFF_WORK)/handoff_gds.log \
-	$(HANDOFF_SCENES:%=$(HANDOFF_WORK)/timing_%.log)
+	$(HANDOFF_SCENES:%=$(HANDOFF_WORK)/timing_%.log) $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/slow_clock_%.log)
 
 .PHONY: handoff
 
@@ -91,7 +92,7 @@ $(HANDOFF_DIR)/techsetup.tcl: scripts/techsetup.tcl
 # verdict lines, and keeps the log only when the check passes
 define handoff_verdict
 mkdir -p $(@D)
-$(1) > $@.new 2>&1; status=$$?; grep -E '^(handoff_check|handoff_timing|count_slvt|instances|slvt_instances)' $@.new; \
+$(1) > $@.new 2>&1; status=$$?; grep -E '^(handoff_check|handoff_timing|handoff_slow_clock|count_slvt|instances|slvt_instances)' $@.new; \
 	if [ $$status -eq 0 ]; then mv $@.new $@; else echo "$@: FAIL, the log is $@.new"; exit 1; fi
 endef
 
@@ -114,6 +115,14 @@ $(HANDOFF_WORK)/timing_%.log: $(HANDOFF_DIR)/fce_%.sdc $(HANDOFF_DIR)/$(TOP).v $
 	$(call handoff_verdict,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(TOP) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
 		HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) \
 		HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def sta -no_init -exit flow/handoff_timing.tcl)
+
+# The block may also be clocked at 1.111 ns, as releases 1.0 to 1.2 were. Each
+# delivered functional SDC is timed with its core clock slowed to that period and
+# must meet setup and hold.
+$(HANDOFF_WORK)/slow_clock_%.log: $(HANDOFF_DIR)/fce_func_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) \
+		flow/handoff_slow_clock.tcl build/tech/tech.tcl
+	$(call handoff_verdict,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(TOP) HANDOFF_CORNER=$* \
+		HANDOFF_PERIOD=$(HANDOFF_SLOW_PERIOD) HANDOFF_WORK=$(HANDOFF_WORK) sta -no_init -exit flow/handoff_slow_clock.tcl)
 
 $(HANDOFF_WORK)/handoff_gds.log: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LAYOUT)/final.def \
 		scripts/handoff_gds.py
