@@ -78,3 +78,13 @@ scheme = "qualified"
 from = ["u_regs.read_data"]
 to = ["u_regport.reg_rdata"]
 reason = "the core's read data are held while its acknowledge is high and loaded when the synchronized acknowledge rises"
+
+# Bursts offered on every lane through a core reset, in its first cycle after it
+# and while the lanes stay disabled, with an access in the first register cycle
+# after the reset. Written from the specification after the draw over the 2.0 RTL
+# left a lane's ready register resetting to 1 uncaught by the main bench.
+[[extra_bench]]
+top = "fce_reset_traffic_tb"
+files = ["model/fakeregfile_64x64.v", "model/fakeram_256x64.v", "model/fce_ref.sv", "tb/fce_stimulus.sv", "tests/fce_reset_traffic_tb.sv"]
+inc = ["tb"]
+plusargs = ["+seed=1", "+seed=2"]
