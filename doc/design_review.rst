@@ -8,7 +8,9 @@ later added the cases SR-1 to SR-4, a review of the changed macro placement
 and power grid the cases FR-1 to FR-3, and a review of the changed clock tree,
 chain order and hold margins of release 1.1 the cases CR-1 to CR-12, and a review of
 the stop limit of release 1.2 and its ECO, given the changed specification and
-plan, the cases LR-1 to LR-11. Each fix below is in the specification, and
+plan, the cases LR-1 to LR-11. A review of the 1.0 GHz speed grade of release
+2.0, given the requirements, the specification and the plan's section on the
+speed grade, added the cases GR-1 to GR-7. Each fix below is in the specification or the plan, and
 each case has the test or run that covers it. Runs are named as the testbench's
 ``+test=`` values.
 
@@ -387,3 +389,66 @@ each case has the test or run that covers it. Runs are named as the testbench's
      - The plan names all three. make stops before the ECO on a digest difference,
        and the check was seen to fail on a DEF with one line added.
      - ``make gate-sim`` on the ECO's netlist (latency 5); ``make eco-start``
+   * - GR-1
+     - The plan offered the stop path's spare cycle as a timing remedy. Taking it
+       moves ``fail_stop`` and the count from edge 5 to edge 6, so a burst that
+       reaches the limit raises ``fail_stop`` one edge after the specification's
+       edge, and a clear at edge 6 meets a pending request under a rule that the
+       specification does not give.
+     - medium
+     - The plan says that the spare cycle needs a change of the specification and
+       the testbench and is no layout remedy. ``fail_stop`` stays at edge 5: the
+       stop path, resynthesized with the rest of the RTL, has slack at 1.0 ns
+       (run record *Release 2.0 at 1.0 GHz*).
+     - ``workload`` and ``stop_limit`` (latency 5, clears at request edges);
+       ``make gate-sim`` on the final netlist (latency 5)
+   * - GR-2
+     - The plan's port rows left out the 555 ps ``exp_data`` input, the OCV on the
+       clock insertion and the skew at the port registers. On the tree of release
+       1.2 an ``exp_data`` path keeps 349 ps for its delay cell, wire and setup at
+       1.0 ns, not 410 ps, and an output 349 ps for clock-to-output and buffer.
+     - medium
+     - The plan's timing budget gives the room of each port group after OCV and
+       skew, on the 1.2 tree and at the insertion and skew limits.
+     - sign-off ``slack`` at SS; ``scripts/path_classes.tcl`` by port group after
+       placement and after the clock tree
+   * - GR-3
+     - The throughput target of 1,024.0 Gb/s equals the ceiling of four lanes at
+       1.0 GHz, so a figure measured from reset release, with the counter clear and
+       the lane enable inside it, reads 1,023.9 and fails, while a window of full
+       cycles alone shows nothing.
+     - low
+     - The workload counts accepted bursts from the first accepted edge to the last
+       one, with a burst offered on every lane in every cycle, fails when fewer than
+       ``LANES`` x cycles less ``LANES`` are accepted, and compares every result,
+       counter and log with the model.
+     - ``workload`` (1,024.0 Gb/s)
+   * - GR-4
+     - The target of 53,500 placed instances leaves room for about 980 hold cells
+       on release 1.2's other cells, while the hold cell target allows 2,000, so
+       the second can pass while the first fails.
+     - low
+     - Both targets stand, and the instance count binds first. The plan says so.
+     - ``make hold-check``
+   * - GR-5
+     - Scaling release 1.2's power by the clock gives about 54.3 mW, but the area
+       target allows 2.6% more cells and 1,700 more hold cells, which leaves about
+       0.3 mW of the 56.0 mW target.
+     - low
+     - Power is taken from sign-off's run at TT on the routed layout with the
+       workload's activity, not scaled.
+     - sign-off ``power`` and the ``power_mw`` goal
+   * - GR-6
+     - The plan kept the input delay cells of release 1.1 while the tree is built
+       anew. An input end left at the 7 ps floor fails hold at FF if the new tree
+       clocks its register more than 7 ps later.
+     - low
+     - The delay cells are chosen again after each tree, at FF, until every input
+       bit meets the ECO's hold margin, now 9 ps after the floor was measured again
+       on the first routed layout at 1.0 ns.
+     - the clock tree stage's report; sign-off ``slack`` (hold at FF)
+   * - GR-7
+     - The interface specification still gave ``clk`` as 900 MHz.
+     - low
+     - The port table gives 1.0 GHz, and 900 MHz for releases 1.0 to 1.2.
+     - the specification

@@ -2,7 +2,9 @@ Integration notes
 =================
 
 Laager-FCE is delivered as a hard block, ``fce_top``, placed eight times on the
-chip. It is a 2:1 rectangle of 210.384 x 105.030 um with its long edges north and
+chip. Release 2.0 is the 1.0 GHz speed grade, for HBM3E at 8.0 Gb/s per pin, and
+takes the slot of release 1.2 unchanged: the same outline, pins, pin order, pin
+layers and M9 supply pins. It is a 2:1 rectangle of 210.384 x 105.030 um with its long edges north and
 south, routed on M1 to M7, with its power grid on M8 and M9. It is meant to abut the
 PHY to its south and the pattern generator to its north without rotation. What is
 seen at the ports and through the registers is specified in the interface
@@ -22,10 +24,8 @@ fresh timer and compares the worst setup and hold slack of every mode and corner
 with the sign-off report of the same layout (``HANDOFF_SIGNOFF``, by default
 ``build/signoff/fce/report.json``). It stops on any difference, on a slack more
 than 2 ps from sign-off's, on a report of another layout, and on a delivered file
-that names a folder of the build machine. Release 1.2 is the ECO of release 1.1,
-and ``make signoff`` builds its views from the ECO's layout (``HANDOFF_LAYOUT``
-``build/eco/layout``, the ECO's chain list, and the report of
-``signoff/fce_eco.toml``).
+that names a folder of the build machine. It also times each delivered
+functional SDC with the core clock slowed to 1.111 ns (see Clocks).
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ connection, and off M1 to M7 inside the outline. The expected parity bits
 Clocks
 ------
 
-``clk`` (900 MHz) is buffered inside the block from its pin at the middle of the
+``clk`` (1.0 GHz) is buffered inside the block from its pin at the middle of the
 south edge to every register and memory clock pin. The chip's clock tree must
 treat the pin as a sink that has the block's insertion delay behind it, and
 balance the block's registers, not the pin, with the neighbouring PHY and pattern
@@ -194,6 +194,11 @@ generator. The timing models give the insertion as ``min_clock_tree_path`` and
 insertion delays takes as is. Otherwise the pin needs an insertion offset equal to
 the block's mean insertion at the corner at which the tree is built. The block's
 figures assume the pin is driven as by a ``BUFx2_ASAP7_75t_R``.
+
+The block may also be clocked at 900 MHz (1.111 ns), the clock of releases 1.0 to
+1.2, with the same port budgets in picoseconds and 921.6 Gb/s of throughput. The
+hand-off times each delivered functional SDC with the core clock at 1.111 ns, and
+each must meet setup and hold (figures under Port budgets).
 
 ``reg_clk`` (125 MHz) is asynchronous to ``clk`` in the functional mode, and every
 crossing between the two is inside the block, so the chip may declare the two
@@ -383,13 +388,17 @@ longer while a column map walk, a counter clear or a busy memory delays it. The
 register map and the waits are in the interface specification (Laager-FCE
 interface, Register port and Register map).
 
-Software can tell a release 1.2 block by reading ``STOP_LIMIT`` (0x0007) right
-after a core reset. A 1.2 block returns 1. A block of an earlier release has no
-register there: the read returns 0 and sets ``ERROR[2]``, which software then
-clears by writing 4 to ``ERROR``. The probe must come before any write to
-``STOP_LIMIT``, since a 1.2 block also reads 0 once 0 has been written. With
-``STOP_LIMIT`` at its reset value the block behaves as release 1.1, so test
-programs that never write it run unchanged.
+Release 2.0 has the registers of release 1.2, ``STOP_LIMIT`` (0x0007, RW, reset
+1) and ``STOP_COUNT`` (0x0008, RO, reset 0), with the same behaviour (Laager-FCE
+interface, Control and status, region 0). Software can tell a block of release
+1.2 or later by reading ``STOP_LIMIT`` right after a core reset. Such a block
+returns 1. A block of release 1.0 or 1.1 has no register there: the read returns 0
+and sets ``ERROR[2]``, which software then clears by writing 4 to ``ERROR``. The
+probe must come before any write to ``STOP_LIMIT``, since the register also reads
+0 once 0 has been written. With ``STOP_LIMIT`` at its reset value the block behaves
+as release 1.1, so test programs that never write it run unchanged. The register
+port gives no way to tell release 2.0 from 1.2, since the two differ only in their
+clock.
 
 Scan
 ----

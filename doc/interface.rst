@@ -26,7 +26,7 @@ Lane ``n`` owns bits ``[288n+287:288n]`` of each 288-bit bus, bits
      - in
      - 1
      -
-     - Core clock, 900 MHz
+     - Core clock, 1.0 GHz (900 MHz in releases 1.0 to 1.2)
    * - ``rst_n``
      - in
      - 1
@@ -411,7 +411,7 @@ later ones with the new limit. The write itself never changes ``fail_stop`` or t
 count, and a limit of 0 reads back as 0. A limit written at or below the present count therefore leaves ``fail_stop``
 as it is, and the next stop request raises it, since that request brings the count
 past the limit. A raised ``fail_stop`` stays at 1 when the limit is raised above the
-count. A block of an earlier release has no register at this address: a read
+count. A block of release 1.0 or 1.1 has no register at this address: a read
 there returns 0 and sets ``ERROR[2]``, where this block returns 1 after a core
 reset.
 

@@ -7,7 +7,8 @@ word, classifies each mismatch by what the DRAM's on-die ECC would have done wit
 it, counts fails per stack ID and bank, logs each failing burst and raises a stop
 request to the pattern sequencer. The chip carries eight instances, which cover a
 32-pseudo-channel stack. This plan covers one instance, hardened as one flat block
-on ASAP7 with RVT and LVT cells only.
+on ASAP7 with RVT and LVT cells only. Release 2.0 runs the core clock at 1.0 GHz
+for HBM3E. Releases 1.0 to 1.2 ran it at 900 MHz.
 
 What is seen at the ports and registers is specified in the interface
 specification. This document gives the structure, clocking, floorplan and the
@@ -26,7 +27,7 @@ Names
    * - Sizing parameter
      - ``LANES``, 4
    * - Core clock
-     - ``clk``, 1.111 ns (900 MHz)
+     - ``clk``, 1.0 ns (1.0 GHz), 1.111 ns (900 MHz) in releases 1.0 to 1.2
    * - Register clock
      - ``reg_clk``, 8.0 ns (125 MHz), asynchronous to ``clk``
    * - Modes
@@ -40,9 +41,11 @@ Throughput
 ----------
 
 Each lane accepts one 288-bit burst in every core cycle, of which 256 bits are
-data. Four lanes compare 4 x 256 bits x 0.9 GHz = 921.6 Gb/s, against the
-819.2 Gb/s that four pseudo-channels deliver at 6.4 Gb/s (4 x 64 bits x 3.2 GHz).
-Three lanes would give 691.2 Gb/s, so ``LANES`` is 4.
+data. Four lanes compare 4 x 256 bits x 1.0 GHz = 1,024 Gb/s, exactly what four
+HBM3E pseudo-channels of 32 bits deliver at 8.0 Gb/s per pin, so no cycle of
+traffic may be lost. At 900 MHz they compared 921.6 Gb/s against the 819.2 Gb/s
+of four HBM3 pseudo-channels at 6.4 Gb/s. Three lanes would fall short at either
+clock, so ``LANES`` is 4.
 
 Lane pipeline
 -------------
@@ -73,8 +76,10 @@ Lane pipeline
      - ``fail_stop``
 
 ``fail_stop`` rises five edges after the burst is captured in S0, one inside the
-bound of six. The spare cycle is held in reserve for a syndrome tree or a wire
-that misses the clock.
+bound of six. The interface specification fixes that edge, and the count and the
+rules for a clear or a limit write at a request's edge are written for it, so the
+spare cycle can only be taken by a change of the specification and the
+testbench, not as a layout remedy.
 
 Each syndrome bit is a 136-input AND-XOR tree: the error vector ANDed with one row
 of the lane's matrix copy, reduced by eight levels of XOR. A lane holds 16 trees.
@@ -218,7 +223,24 @@ Crossings
 All configuration state lives in the core domain.
 
 The constraints take the hold check off the first stage of each synchronizer and
-bound each crossing's delay by one core period. The hold exception is meant for
+bound each crossing's delay by one core period, counted without clock latency:
+1.0 ns from release 2.0 on, 1.111 ns before. The bound still holds what it stands
+for at 1.0 ns:
+
+- A request field (direction, address, write data) leaves its ``reg_clk``
+  register no later than the request does and is then held. The core latches it
+  two core cycles after the request's synchronizer output rises, at least three
+  core edges after the field left its register, so a field that arrives within
+  one period is settled two periods before it is latched.
+- Core read data is held while the core's acknowledge is high, and ``reg_rdata``
+  loads it two ``reg_clk`` cycles (16 ns) after the synchronized acknowledge
+  rises.
+- A synchronizer's first stage gets its input within one core period of the
+  launching edge. The second stage of a ``clk`` synchronizer keeps one period less
+  the first stage's clock-to-output and the second's setup to resolve a
+  metastable state, about 0.85 ns at SS against about 0.96 ns at 900 MHz. That
+  time is set by the capture period, not by the bound. The kit gives no
+  metastability data, so no MTBF is computed. The hold exception is meant for
 the crossing alone, so ``make sync-check`` walks every path into such a stage back
 to its launching registers and their clocks, and fails unless each comes from the
 other clock.
@@ -265,37 +287,80 @@ ASAP7's scan flip-flop has only an inverted output, so chains invert.
 Timing budget
 -------------
 
+The budget is at SS with the design's 5% OCV. The 1.111 ns column is that of
+releases 1.0 to 1.2.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - ps
+     - 1.111 ns, ps
+     - 1.0 ns, ps
    * - Period
      - 1,111
+     - 1,000
    * - Setup uncertainty
+     - 35
      - 35
    * - Scan flip-flop clock-to-output and setup at SS
      - 125 to 150
+     - 125 to 150
    * - Skew allowance
+     - 80
      - 80
    * - 5% OCV on data and on the unshared clock path
      - about 70
+     - about 65
    * - Left for logic and wire
      - about 785
+     - about 680
    * - Syndrome stage in RVT: loaded launch flop, AND, 8 XOR levels, wire
      - about 630
+     - about 630
    * - Classify: 256-to-1 map lookup and class logic
+     - about 420
      - about 420
    * - Counter loop: memory 218 (240 with its 10% typical-view derate), forwarding
        mux, 16-bit saturating add
      - about 550
-   * - Input: 445 ps budget, buffer and short wire
-     - about 560
-   * - Output: clock-to-output, buffer, 555 ps budget
-     - about 720
+     - about 550
 
-The syndrome stage has the least room. LVT cells on its trees, or the spare
-pipeline cycle, are the first remedies.
+The syndrome stage has the least room. LVT cells on its trees are the first
+remedy. The spare cycle of the stop path is no remedy for it (see Lane pipeline).
+
+Port budgets are the neighbours' path delays in picoseconds and do not shrink
+with the period. The room that they leave inside the block, for the delay cell,
+wire and setup of an input or the clock-to-output and buffer of an output, is the
+period less the budget and the setup uncertainty, less 5% of the clock insertion
+and the skew at the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Room at 1.111 ns
+     - Room at 1.0 ns, tree of release 1.2
+     - Room at 1.0 ns, at the insertion and skew limits
+   * - ``rd_*`` inputs
+     - 445
+     - about 570
+     - 459
+     - 423
+   * - ``exp_data`` inputs
+     - 555
+     - about 460
+     - 349
+     - 313
+   * - ``fail_*`` outputs
+     - 555
+     - about 460
+     - 349
+     - 313
+
+The tree of release 1.2 had 251 ps of insertion at SS and 49 ps of skew. Each
+input's delay cell is sized at FF for hold, so it costs less at SS than the room
+leaves.
 
 Floorplan
 ---------
@@ -404,8 +469,9 @@ S0 register is clocked at about that mean, so the bit needs the hold time, the
 the S0 register don't share, about 30 ps at FF against 10 ps from port to D. One
 of the kit's delay cells (HB1 to HB4) in place of the port buffer gives it. The
 flow moves each input port buffer next to its register, since a delay cell drives
-no long wire, and steps it up through the delay cells until the bit meets the
-ECO's hold margin. Most bits take HB4, one cell per bit, and few need a second.
+no long wire, and steps it up through the delay cells, on the tree just built,
+until the bit meets the ECO's hold margin. Most bits take HB4, one cell per bit,
+and few need a second.
 
 The memories' views ask for 50 ps of hold at every corner, which the earlier
 memory clock gives (see Clocks). Shift paths between the two clocks need none once
@@ -414,11 +480,41 @@ that skew can break.
 
 Hold is repaired only where it misses before routing, since the estimates there
 are no closer to sign-off than the margin would be. The ECO on the extracted
-layout then repairs every end under 7 ps to 8 ps. Sign-off's extraction read hold
-at FF at most 4.95 ps lower than the flow's, endpoint by endpoint, on the routed
-layout of release 1.0, and at most 6.37 ps lower on a routed layout of this flow
-(median 0.8 ps lower on both), so an end at 7 ps by the flow holds at sign-off. A
-round of the ECO repeats where rerouting leaves an end under 7 ps.
+layout then repairs every end under 8 ps to 9 ps. Sign-off's extraction reads
+hold at FF lower than the flow's on some ends, so the floor is set from the two
+compared endpoint by endpoint on the same routed layout
+(``scripts/hold_correlation.tcl``, every end under 40 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Ends
+     - Sign-off minus flow, min
+     - Median
+     - Floor and margin
+   * - Release 1.0, 1.111 ns
+     - 13,430
+     - -4.95 ps
+     - -0.84 ps
+     - 5 and 10 ps
+   * - Release 1.1 flow, 1.111 ns
+     - 12,506
+     - -6.37 ps
+     - -0.8 ps
+     - 7 and 8 ps
+   * - First routed layout at 1.0 ns
+     - 12,507
+     - -7.87 ps
+     - -0.76 ps
+     - 8 and 9 ps
+
+The largest differences are on input bits whose port wire crosses the S0 band,
+where the 9% of extra capacitance that the flow's extraction reads weighs most,
+and those ends keep 20 ps or more. On the 346 ends under 10 ps by the flow the
+difference is at most 3.0 ps, and on the 2,317 ends from 10 to 20 ps at most
+4.1 ps. An end at 8 ps by the flow therefore holds at sign-off. A round
+of the ECO repeats where rerouting leaves an end under the floor.
 
 Power and IR drop
 -----------------
@@ -468,6 +564,77 @@ GDS and Liberty views at SS, TT and FF, and the macros' views, and leaves out th
 SLVT and SRAM-threshold cells. The final netlist must hold no SLVT instance, which
 a project script counts.
 
+Speed grade 1.0 GHz, release 2.0
+--------------------------------
+
+The tester's next device is HBM3E at 8.0 Gb/s per pin, and four lanes compare its
+1,024 Gb/s only at a 1.0 ns core clock (see Throughput). Release 2.0 is the block
+laid out anew at ``clk`` = 1.0 ns as a drop-in for the slot of release 1.2: die,
+pins, pin order, pin layers and the M9 supply pins that the bumps feed are release
+1.2's. make stops before the GDS when the final DEF's DIEAREA line and PINS section
+differ from the digest recorded from the 1.2 build. The register clock, scan
+shift, the uncertainties, the port budgets in picoseconds, the IR limit, the
+layers and the stop-latency bound do not change.
+
+The stop limit of release 1.2 is part of the RTL (see Stop limit). The lane
+pipeline keeps its six stages, since the data path cannot stall and the stop path
+keeps its edge (see Lane pipeline). The ECO of release 1.2 left the path from
+``STOP_LIMIT`` to ``fail_stop`` at +89 ps at 1.111 ns, about -22 ps at 1.0 ns,
+because its cells came from synthesis and only the ECO's repair sized them.
+Synthesized and placed with the rest of the RTL, the path has +129 ps after
+placement at 1.0 ns, so it needs no RTL change.
+
+Hold does not move with the period, but the tree is built anew, so the input
+delay cells are chosen again on the new tree (see Hold), and the ECO's floor and
+margin were measured again on the first routed layout at 1.0 ns. Dynamic power
+scales with the clock: release 1.2's 49.25 mW on the workload at TT, about 4 mW
+of it leakage, gives about 54.3 mW at 1.0 GHz against a target of 56.0 mW, and
+the static drop about 2.35% on the worse rail against the 3% limit. Both are taken
+from sign-off's runs on the routed layout, not from this scaling.
+
+The ratio of the clocks moves from 7.2 to 8.0 core cycles per register cycle. The
+handshake, the counter read's bound of 64 core cycles and the log read's bound of
+256 core cycles are counted in core cycles, so the bounds shrink in nanoseconds
+(64 ns and 256 ns, 8 and 32 register cycles) and no register access takes more
+register cycles than at 900 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0 target
+   * - Period, ``func``
+     - 1.111 ns
+     - 1.0 ns
+   * - Compared data on the workload
+     - 921.6 Gb/s
+     - at least 1,024.0 Gb/s
+   * - Placed instances without taps and macros
+     - 52,812
+     - at most 53,500
+   * - Hold cells added
+     - 293
+     - at most 2,000
+   * - Standard-cell area
+     - 9,019 um2
+     - at most 9,250 um2
+   * - Power on the workload at TT
+     - 49.25 mW
+     - at most 56.0 mW
+   * - Core clock insertion at SS, latest sink
+     - 251.2 ps
+     - at most 350 ps
+   * - Skew over registers and memory pins
+     - 48.7 ps
+     - at most 80 ps
+   * - DIEAREA and PINS against release 1.2
+     -
+     - equal
+
+Both instance targets stand. On release 1.2's other cells the placed count leaves
+room for fewer than 1,000 hold cells, so it binds before the hold cell target.
+
 RTL freeze
 ----------
 
@@ -477,16 +644,17 @@ gives stands with it: a die of 210.384 x 105.030 um (22,097 um2) and a core of
 208.224 x 102.870 um. Later RTL changes need a reason from a report, a review or
 a failing test, and the outline is kept.
 
-Stop limit, release 1.2
------------------------
+The RTL of release 2.0 is release 1.2's with the stop limit folded in, and it was
+frozen after the first full pass at 1.0 ns, which met setup at every stage of the
+layout without an RTL change. The outline is release 1.0's.
 
-Release 1.2 adds ``STOP_LIMIT`` and ``STOP_COUNT``, so that a test program can
-collect a number of stop requests before the sequencer stops. The block was
-signed off as release 1.1, so the change is made as a functional ECO on its
-routed database and not by a new layout. The 1.1 RTL, constraints, testbench and
-layout scripts stay as they are, and make rebuilds the 1.1 database from them and
-checks its final DEF against the digest recorded from the release build. The RTL,
-model and testbench changes are patches that make applies to a copy.
+Stop limit
+----------
+
+``STOP_LIMIT`` and ``STOP_COUNT`` let a test program collect a number of stop
+requests before the sequencer stops. They came in release 1.2 as a functional ECO
+on the routed database of release 1.1 and are part of the RTL from release 2.0
+on.
 
 RTL
 ~~~
@@ -519,51 +687,24 @@ and the acknowledge edge takes its value, so a read returns the count of the
 second edge before it, and a write returns 0 as before. A ``STOP_LIMIT`` write loads
 the limit at the access's commit edge, as the other writes do.
 
-ECO
-~~~
+History of the ECO
+~~~~~~~~~~~~~~~~~~
 
-The changed RTL is synthesized with the release's script. A patch script compares
-the new netlist with the routed 1.1 netlist register by register: both are
-simulated with the same random values on ports, register states and memory
-outputs, with ``scan_en`` at 0, and each pair of next-state functions is then
-proved equal or different by a SAT solver. A register whose next state differs,
-or that the routed netlist lacks, is a target. Its cone in the new netlist is
-copied gate by gate, down to the nets whose function some routed net already
-carries, each such match proved before it is used. Routed gates that then drive
-nothing are removed. On the release RTL this gives 34 changed registers (the 32
-result bits, one bit of the access kind and ``fail_stop``), 34 new registers, about
-320 new gates and 6 removed ones.
+Release 1.2 was made as a functional ECO, with the 1.1 RTL, constraints,
+testbench and layout scripts unchanged and the RTL, model and testbench changes
+as patches that make applied to a copy. A patch script compared the changed
+RTL's synthesis with the routed 1.1 netlist register by register, by random
+simulation and a SAT proof of each pair, and copied the changed registers' cones
+into the routed database: 34 registers changed, 34 new scan flip-flops, 322 gates
+added and 6 removed, with no start cell moved or resized. The ECO built the path
+from ``STOP_LIMIT`` to ``fail_stop`` from synthesis cells sized by repair alone,
+which left it +89 ps at 1.111 ns and about -22 ps at 1.0 ns.
 
-The layout script applies the patch by name to the routed database with its fill
-removed. Each new cell starts at the mean of the cells that it connects to and is
-legalized with every start cell locked. A new register is a scan flip-flop. It
-takes the clock leaf of the nearest register of its own module on the free clock,
-and follows that register in its scan chain, so that the hop needs no hold cell.
-A leaf takes at most four new registers, about a quarter of its sinks, so that its
-delay and the skew of its start registers barely move. The ECO writes the new chain
-list, which the scan simulation and the hand-off use.
-Start cells keep their masters and places throughout: repair may size the new
-cells and add buffers and delay cells, and no start cell is moved. Only the nets
-whose pins changed are rerouted. Setup on the new paths is repaired to 50 ps,
-since their cells come from synthesis at the smallest drive, and hold to the
-floor and margin of the 1.1 ECO stage (7 and 8 ps at FF). Fill, netlist,
-parasitics and hand-off views then come from the changed database.
+The patches, the patch script, the ECO's layout script and its sign-off
+configuration are kept at commit 771f9d2 and retired from the mainline. A next
+functional ECO on the 2.0 database would take them from there, with the digest of
+the 2.0 final DEF as its start, patches against the 2.0 RTL, testbench and model,
+and a frozen table against the 2.0 layout. Neither script names a cell or net of
+release 1.1: both take the start layout, its chain list and the two netlists as
+inputs. They have not been run on a 2.0 database.
 
-The budget is 600 added cells, hold and repair cells included, and 150 removed
-ones. The 34 new registers go to the chains of their anchors. Chains of 736 and
-737 flip-flops stay within 10% of each other with all of them in one chain
-(771 / 736).
-
-Every path of the changed layout is timed again after extraction, not only the new
-ones, since copied cones add loads to routed nets (a request register, the clear,
-the access data). Their drivers are start cells, which keep their masters, so a
-path that such a load slows is mended by a buffer or a delay cell on the net.
-
-The ECO's final netlist is proved equal to the changed RTL by the equivalence
-checker, and sign-off's equivalence and RTL checks compare it with the changed
-RTL's synthesis and the changed RTL. The ECO has its own sign-off configuration,
-with the block's limits, a [frozen] table that keeps ports, pins, pin order,
-outline, placement and clock tree apart from the listed new registers and removed
-gates, and its own targets. The stop latency is measured again on the ECO's final
-netlist. make stops before the ECO when the rebuilt 1.1 DEF does not match its
-recorded digest.
