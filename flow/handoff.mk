@@ -108,7 +108,7 @@ $(HANDOFF_WORK)/handoff_check.log: $(HANDOFF_FILES) $(HANDOFF_LAYOUT)/final.def 
 		HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def openroad -no_init -no_splash -exit flow/handoff_check.tcl)
 
 # Each delivered SDC is read with the delivered netlist and SPEF alone, in a fresh
-# timer, and its worst setup and hold must be sign-off's, within 2 ps. The sign-off
+# timer, and its worst setup and hold must be sign-off's, within 1 ps. The sign-off
 # report must be of the same routed DEF.
 $(HANDOFF_WORK)/timing_%.log: $(HANDOFF_DIR)/fce_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) $(wildcard $(HANDOFF_SIGNOFF)) \
 		$(HANDOFF_LAYOUT)/final.def flow/handoff_timing.tcl build/tech/tech.tcl

@@ -6,7 +6,7 @@ set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set sdc_file $handoff_dir/fce_${mode}_$corner.sdc
 set report_file $::env(HANDOFF_SIGNOFF)
-set tolerance 2.0
+set tolerance 1.0
 
 proc give_up {message} {
     puts "handoff_timing: FAIL $message"
