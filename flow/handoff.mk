@@ -45,12 +45,12 @@ HANDOFF_SESSION_INPUTS = $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_SPEF) flow/handof
 
 $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDCS): private LAYOUT_THREADS = 4
 
-# $(call handoff_session,SCRIPT,MODE,CORNER): one mode and corner in a session and its log
+# $(call handoff_session,SCRIPT,MODE,CORNER[,RUNNER]): one mode and corner in a session and its log
 define handoff_session
 mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
 	HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_DIR)/fce_$(2)_$(3).sdc \
-	LAYOUT_DIR=$(HANDOFF_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) $(PNR_RUN) flow/$(1).tcl \
+	LAYOUT_DIR=$(HANDOFF_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) $(or $(4),$(PNR_RUN)) flow/$(1).tcl \
 	> $(HANDOFF_WORK)/$(1)_$(2)_$(3).log 2>&1 || { tail -n 30 $(HANDOFF_WORK)/$(1)_$(2)_$(3).log; exit 1; }
 grep '^handoff:' $(HANDOFF_WORK)/$(1)_$(2)_$(3).log
 endef
@@ -69,9 +69,11 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_SESSION_INPUTS)
 # Each mode and corner gets its own file, generated from the committed SDC on the
 # final layout. Every port delay names the register nearest the mean clock
 # arrival at that corner as its reference pin.
-$(HANDOFF_DIR)/fce_%.sdc: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_SPEF) flow/handoff_sdc.tcl flow/stage.tcl \
+# The reference registers are chosen by OpenROAD's timer from the routed DEF, as
+# sign-off chooses them.
+$(HANDOFF_DIR)/fce_%.sdc: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_SPEF) flow/handoff_sdc.tcl flow/stage.tcl \
 		build/tech/tech.tcl constraints/fce_func.sdc constraints/fce_shift.sdc
-	$(call handoff_session,handoff_sdc,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+	$(call handoff_session,handoff_sdc,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),openroad -no_init -no_splash -exit)
 
 # copies
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT)/final.gds

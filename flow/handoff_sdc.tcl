@@ -6,12 +6,22 @@ set sdc_file $::env(HANDOFF_SDC)
 set spef $::env(HANDOFF_SPEF)
 set source_file [dict get $modes $mode]
 
-# one mode and one corner, as sign-off times them
-set modes [dict create $mode $source_file]
-set ::clock_tree_built 1
-open_stage $layout_dir/final.odb $corner
+# One mode and one corner, read in the order in which sign-off reads them, with
+# OpenROAD's timer from the routed DEF. Registers whose arrivals lie within a
+# fraction of a picosecond of the mean are ranked differently by other timers
+# and orders, and the hold of a port path follows the early arrival of the one
+# chosen (2 ps apart between two such registers on the 2.0 layout).
+foreach file [set ::LIBS_$corner] {
+    read_liberty $file
+}
+read_lef $::TECH_LEF
+foreach lef [concat $::CELL_LEFS $::MACRO_LEFS] {
+    read_lef $lef
+}
+read_def $layout_dir/final.def
 read_spef $spef
-read_constraints
+set ::clock_tree_built 1
+source $source_file
 
 # The port delays refer to the register whose clock arrival is nearest the
 # mean of its clock. That register depends on the corner, so each corner gets
@@ -34,7 +44,7 @@ foreach line $lines {
         continue
     }
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> variable clock]} {
-        set words [at_mean_arrival $clock]
+        set words [set ::$variable]
         set at [lsearch -exact $words -reference_pin]
         if {$at < 0} {
             error "handoff: $clock has no register nearest its mean arrival at $corner"
