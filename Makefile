@@ -106,7 +106,7 @@ LANE_HOLD_RUN := build/lane_hold
 lane-hold-sim:
 	@mkdir -p $(LANE_HOLD_RUN)
 	@printf '%s\n' $(addprefix -I ,$(BENCH_INCLUDES)) $(addprefix -v ,$(CELL_MODELS_RVT)) $(RTL_FILES) $(BENCH_FILES) > $(LANE_HOLD_RUN)/files.f
-	@$(call simulate_netlist,$(LANE_HOLD_RUN)/files.f,fce_tb,$(LANE_HOLD_RUN)/sim.log,1,-DFCE_LANE_HOLD +test=lanes); \
+	@$(call simulate_netlist,$(LANE_HOLD_RUN)/files.f,fce_tb,$(LANE_HOLD_RUN)/sim.log,1,-DFCE_LANE_HOLD +test=lanes +period_ns=$(CORE_PERIOD_NS)); \
 		status=$$?; tail -n 1 $(LANE_HOLD_RUN)/sim.log; \
 		test $$status -eq 0 && test $$(grep -c '^lane hold: lane' $(LANE_HOLD_RUN)/sim.log) -eq 4 && grep -qx 'BENCH PASS' $(LANE_HOLD_RUN)/sim.log
 

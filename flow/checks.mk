@@ -62,6 +62,7 @@ GATE_RUN = $(DFT_DIR)/gate/$(notdir $(basename $(GATE_NETLIST)))
 GATE_VCD = $(GATE_RUN)/workload.vcd
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
 BENCH_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["inc"]))' 2>/dev/null)
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
 STOP_LATENCY_LIMIT ?= $(shell awk '/"bench_stop_latency_cycles"/ {goal = 1} goal && $$1 == "max" {print $$3; exit}' signoff/fce.limits.toml)
 
 # $(call figure,NAME,LOG): the last value of a FIGURE line
@@ -75,11 +76,12 @@ figure = $$(sed -n 's/^FIGURE $(1) //p' $(2) | tail -n 1)
 gate-sim: $(DFT_DIR)/cells/asap7_lvt.v
 	@test -n "$(BENCH_FILES)" || { echo "$@: FAIL $(DESIGN_JSON) lists no bench files"; exit 1; }
 	@test -n "$(STOP_LATENCY_LIMIT)" || { echo "$@: FAIL no stop latency limit in signoff/fce.limits.toml"; exit 1; }
+	@test -n "$(CORE_PERIOD_NS)" || { echo "$@: FAIL $(DESIGN_JSON) gives no core clock period"; exit 1; }
 	@$(call netlist_files,$(GATE_NETLIST),$(filter-out $(MACRO_MODELS),$(BENCH_FILES)) tb/fce_gate_tb.sv,$(GATE_RUN)/files.f)
 	@printf '+incdir+%s\n' $(BENCH_INCLUDES) >> $(GATE_RUN)/files.f
 	@rm -f $(GATE_VCD) $(GATE_RUN)/vcd.log
 	@start=$$(date +%s); \
-	$(call simulate_netlist,$(GATE_RUN)/files.f,fce_gate_tb,$(GATE_RUN)/sim.log,$(SIM_SEED),+test=workload); \
+	$(call simulate_netlist,$(GATE_RUN)/files.f,fce_gate_tb,$(GATE_RUN)/sim.log,$(SIM_SEED),+test=workload +period_ns=$(CORE_PERIOD_NS)); \
 	status=$$?; \
 	latency=$(call figure,stop_latency_cycles,$(GATE_RUN)/sim.log); \
 	from=$(call figure,traffic_start_ns,$(GATE_RUN)/sim.log); \
@@ -90,7 +92,7 @@ gate-sim: $(DFT_DIR)/cells/asap7_lvt.v
 	verdict=FAIL; \
 	if [ $$bench = PASS ] && [ -n "$$from" ] && [ -n "$$to" ] \
 		&& [ -n "$$latency" ] && [ "$$latency" -le $(STOP_LATENCY_LIMIT) ]; then \
-		$(call simulate_netlist,$(GATE_RUN)/files.f,fce_gate_tb,$(GATE_RUN)/vcd.log,$(SIM_SEED),+test=workload +vcd=$(GATE_VCD) +vcd_from_ns=$$from +vcd_to_ns=$$to) \
+		$(call simulate_netlist,$(GATE_RUN)/files.f,fce_gate_tb,$(GATE_RUN)/vcd.log,$(SIM_SEED),+test=workload +period_ns=$(CORE_PERIOD_NS) +vcd=$(GATE_VCD) +vcd_from_ns=$$from +vcd_to_ns=$$to) \
 		&& test "$(call figure,traffic_start_ns,$(GATE_RUN)/vcd.log)" = "$$from" \
 		&& test "$(call figure,traffic_end_ns,$(GATE_RUN)/vcd.log)" = "$$to" \
 		&& test "$(call figure,stop_latency_cycles,$(GATE_RUN)/vcd.log)" = "$$latency" \
@@ -103,7 +105,7 @@ gate-sim: $(DFT_DIR)/cells/asap7_lvt.v
 	else \
 		vcd="no VCD, see $(GATE_RUN)/sim.log"; \
 	fi; \
-	echo "gate-sim: $$verdict $(GATE_NETLIST), bench $$bench, stop latency $${latency:-not measured}$${latency:+ cycles}, limit $(STOP_LATENCY_LIMIT), $$vcd, $$(($$(date +%s) - start)) s"; \
+	echo "gate-sim: $$verdict $(GATE_NETLIST), clk $(CORE_PERIOD_NS) ns, bench $$bench, stop latency $${latency:-not measured}$${latency:+ cycles}, limit $(STOP_LATENCY_LIMIT), $$vcd, $$(($$(date +%s) - start)) s"; \
 	test $$verdict = PASS
 
 .PHONY: scan-sim xprop-sim gate-sim
