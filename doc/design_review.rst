@@ -10,7 +10,9 @@ chain order and hold margins of release 1.1 the cases CR-1 to CR-12, and a revie
 the stop limit of release 1.2 and its ECO, given the changed specification and
 plan, the cases LR-1 to LR-11. A review of the 1.0 GHz speed grade of release
 2.0, given the requirements, the specification and the plan's section on the
-speed grade, added the cases GR-1 to GR-7. Each fix below is in the specification or the plan, and
+speed grade, added the cases GR-1 to GR-7. The runs named for LR-1 to LR-11 are
+those of release 1.2 (commit 771f9d2), whose ECO targets are retired from the
+mainline. Each fix below is in the specification or the plan, and
 each case has the test or run that covers it. Runs are named as the testbench's
 ``+test=`` values.
 
@@ -431,9 +433,9 @@ each case has the test or run that covers it. Runs are named as the testbench's
      - Both targets stand, and the instance count binds first. The plan says so.
      - ``make hold-check``
    * - GR-5
-     - Scaling release 1.2's power by the clock gives about 54.3 mW, but the area
-       target allows 2.6% more cells and 1,700 more hold cells, which leaves about
-       0.3 mW of the 56.0 mW target.
+     - Scaling release 1.2's power by the clock gives about 54.6 mW, but the area
+       target allows 2.6% more cells and 1,700 more hold cells, which would take it
+       to about the 56.0 mW target itself.
      - low
      - Power is taken from sign-off's run at TT on the routed layout with the
        workload's activity, not scaled.

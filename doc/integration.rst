@@ -23,7 +23,7 @@ the DEF. It also times the delivered netlist, SPEF and each delivered SDC in a
 fresh timer and compares the worst setup and hold slack of every mode and corner
 with the sign-off report of the same layout (``HANDOFF_SIGNOFF``, by default
 ``build/signoff/fce/report.json``). It stops on any difference, on a slack more
-than 2 ps from sign-off's, on a report of another layout, and on a delivered file
+than 1 ps from sign-off's, on a report of another layout, and on a delivered file
 that names a folder of the build machine. It also times each delivered
 functional SDC with the core clock slowed to 1.111 ns (see Clocks).
 
@@ -153,7 +153,7 @@ reference for positions.
        0 to 15
      - M4, M6
 
-.. list-table:: Pins, layout of commit 1d958b8
+.. list-table:: Pins, layout of commit 1d958b8 (release 2.0's DIEAREA and PINS are equal to release 1.2's)
    :header-rows: 1
 
    * - Edge
@@ -204,13 +204,14 @@ each must meet setup and hold (figures under Port budgets).
 crossing between the two is inside the block, so the chip may declare the two
 clocks asynchronous. In the shift mode both pins must carry one shift clock in
 phase. The ``reg_clk`` tree has a chain of buffers at its root that brings its
-insertion to that of ``clk`` (means within 8 ps at every corner), and the worst
-hold between the two clocks in shift is +13.3 ps at FF by the flow's timing of the
-layout of commit 244cfd9. The chip must therefore
-deliver the two shift clocks to the pins within 13 ps of each other, less its own
-uncertainty.
+insertion to that of ``clk`` (means within 1 ps at every corner on the 2.0
+layout), and the worst hold between the two clocks in shift is +9.7 ps at FF by
+the flow's timing of the 2.0 layout (``u_regport.address[11]`` to
+``u_regs.address_q[11]``, +10.0 ps the other way). The chip must therefore deliver
+the two shift clocks to the pins within 9 ps of each other, less its own
+uncertainty. Releases 1.1 and 1.2 allowed 13 ps.
 
-.. list-table:: Clock insertion delay and skew in ps, ECO layout of release 1.2 (run of commit 0b88bcb)
+.. list-table:: Clock insertion delay and skew in ps, layout of release 2.0 (run of commit 6a53e60)
    :header-rows: 1
 
    * - Clock and corner
@@ -219,38 +220,37 @@ uncertainty.
      - Latest sink
      - Skew
    * - ``clk`` SS
-     - 202.5
-     - 231.3
-     - 251.2
-     - 48.7
+     - 206.7
+     - 230.2
+     - 250.4
+     - 43.7
    * - ``clk`` TT
-     - 150.5
-     - 171.9
-     - 188.1
-     - 37.6
+     - 153.2
+     - 170.6
+     - 186.3
+     - 33.1
    * - ``clk`` FF
-     - 121.3
-     - 138.9
-     - 153.8
-     - 32.5
+     - 123.1
+     - 137.7
+     - 151.2
+     - 28.1
    * - ``reg_clk`` SS
-     - 238.0
-     - 238.9
-     - 239.9
-     - 1.9
+     - 230.7
+     - 230.9
+     - 231.3
+     - 0.7
    * - ``reg_clk`` TT
-     - 177.5
-     - 178.2
-     - 178.9
-     - 1.4
+     - 171.0
+     - 172.1
+     - 172.8
+     - 1.8
    * - ``reg_clk`` FF
-     - 142.0
-     - 142.7
-     - 143.4
-     - 1.3
+     - 136.1
+     - 137.8
+     - 138.9
+     - 2.8
 
-The ``clk`` figures count the 11,726 flip-flops, 34 of them added by the ECO, and
-the 12 memory clock pins, and the ``reg_clk`` figures its 88 flip-flops. The memory
+The ``clk`` figures count the 11,726 flip-flops and the 12 memory clock pins, and the ``reg_clk`` figures its 88 flip-flops. The memory
 clock pins are the earliest sinks on purpose, about 20 ps before the mean at SS,
 which gives their 50 ps hold time most of what it needs. Each sink's latency is
 the middle of its early and late arrival with the block's derates. ``make
@@ -269,6 +269,8 @@ that wire and the cell's input, and the chip must check antennas on its own wire
 into these pins together with the block's, since the block's wire ends on one
 small gate. A budget is the external delay that the block's constraints allow,
 counted from the clock edge at the block's registers, at their mean arrival. The
+budgets are the same picoseconds at 1.0 GHz as at 900 MHz, so the chip's paths to
+and from the block keep the timing that they had with release 1.2. The
 chip's path from a launching register to an input pin must arrive within the input
 budget, and its path from an output pin to a capturing register, with that
 register's setup, must fit in the output budget. The minimum of 0 ps is the hold
@@ -314,29 +316,33 @@ side of each budget.
      - held at 0
      - input 4.0 ns
 
-.. list-table:: Worst slack in ps at sign-off, layout of commit 244cfd9
+.. list-table:: Worst slack in ps at sign-off, layout of release 2.0 (run of commit 6a53e60)
    :header-rows: 1
 
    * - Check
      - SS
      - TT
      - FF
-   * - Setup, functional mode
-     - +216.1
-     - +345.2
-     - +384.1
+   * - Setup, functional mode, 1.0 ns
+     - +101.5
+     - +219.3
+     - +265.3
    * - Hold, functional mode
-     - +16.2
-     - +11.2
-     - +6.3
+     - +16.1
+     - +13.0
+     - +5.8
    * - Setup, shift mode
-     - +4,619
-     - +4,658
-     - +4,678
+     - +4,583
+     - +4,634
+     - +4,660
    * - Hold, shift mode
-     - +16.2
-     - +11.2
-     - +6.3
+     - +16.1
+     - +13.0
+     - +5.8
+   * - Setup, functional mode, 1.111 ns (delivered views, hand-off check)
+     - +212.5
+     - +330.3
+     - +376.3
 
 The worst hold paths of the two modes are the same paths, which is why their
 figures agree.
@@ -411,9 +417,7 @@ east, chain 0 at the west. After the clock tree is built, the flip-flops of each
 chain that share a leaf of the tree follow each other, so the order is no longer
 one of location. ``fce_top_scan_chains.txt`` gives it. Chain 15, at the east edge, ends with the 88 ``reg_clk``
 flip-flops behind the lockup latch ``scan_lockup``, a latch that is transparent
-while ``clk`` is low. The ECO of release 1.2 put each of its 34 new flip-flops right
-behind a register on the same clock leaf, in chains 9, 10 and 11, which are now up
-to 19 flip-flops longer than the others.
+while ``clk`` is low.
 
 ASAP7's scan flip-flop has only an inverted output, so every stage inverts the
 shifted bit and a chain of odd length delivers the complement of what entered it.
@@ -424,29 +428,20 @@ In functional operation ``scan_en`` must be held at 0. In the shift mode it is a
 input timed like the other scan ports, with 4.0 ns of budget on the 100 MHz shift
 clock, and both clock pins carry that clock.
 
-.. list-table:: Scan chains, ECO layout of release 1.2 (run of commit 0b88bcb)
+.. list-table:: Scan chains, layout of release 2.0 (run of commit 6a53e60)
    :header-rows: 1
 
    * - Chains
      - Flip-flops
      - Output against input
-   * - 0 to 3
-     - 737 each
+   * - 0 to 5
+     - 739 each
      - inverted
-   * - 4 to 8, 12 to 14
-     - 736 each
+   * - 6 to 14
+     - 738 each
      - true
-   * - 9
-     - 740
-     - true
-   * - 10
-     - 747
-     - inverted
-   * - 11
-     - 755
-     - inverted
    * - 15
-     - 736: 648 on ``clk``, the lockup latch, 88 on ``reg_clk``
+     - 738: 650 on ``clk``, the lockup latch, 88 on ``reg_clk``
      - true
 
 Power
@@ -501,23 +496,25 @@ cell. The block's figure below runs from the bump sites on its M9 straps to its
 cells, so whatever the chip adds between a bump and those straps must fit in 3%
 less the block's figure.
 
-The analysis assumes 5 mW for each counter register file (``fakeregfile_64x64``)
-and 3 mW for each log memory (``fakeram_256x64``), 32 mW for the eight. These are
+The analysis counts each memory's own Liberty power on the workload and adds
+0.1 mW for each counter register file (``fakeregfile_64x64``) and 0.5 mW for each
+log memory (``fakeram_256x64``), so that each draws at least the 5 and 3 mW that
+the specification assumes. At 1.0 GHz the eight draw 35.7 mW. These are
 estimates, since the macros have typical-only views and no layout.
 
-.. list-table:: Power and static IR drop at TT, layout of commit 244cfd9
+.. list-table:: Power and static IR drop at TT, layout of release 2.0 (run of commit 6a53e60)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Worst drop, VDD
-     - 2.04%, 14.3 mV, at lane 2's counter register file
+     - 2.26%, 15.8 mV, at lane 2's counter register file
    * - Worst drop, VSS
-     - 2.11%, 14.8 mV, at lane 3's counter register file
+     - 2.36%, 16.5 mV, at lane 3's counter register file
    * - Median and 90th percentile cell drop, VDD
-     - 0.9 and 3.3 mV
+     - 0.9 and 3.9 mV
    * - Median and 90th percentile cell drop, VSS
-     - 2.5 and 5.3 mV
-   * - Power on the workload
-     - 49.2 mW, 32.5 mW of it in the macros, which were counted with their own
+     - 2.9 and 5.7 mV
+   * - Power on the workload at 1.0 GHz
+     - 54.1 mW, 35.7 mW of it in the macros, which were counted with their own
        Liberty power and the rest of the estimates above

@@ -373,7 +373,7 @@ Floorplan
    * - Synthesized cells, estimate
      - 45,000 at four lanes, about 11,000 of them flip-flops
    * - Placed instances, without taps, endcaps and macros
-     - 52,458 in release 1.1 (see below)
+     - 53,050 in release 2.0 (see below)
    * - Standard-cell area, estimate
      - 8,000 um2
    * - Macro area
@@ -382,8 +382,9 @@ Floorplan
      - about 22,600 um2, about 213 x 106 um
 
 The first plan expected 52,000 to 56,000 placed instances. Release 1.0 held
-57,044, since hold repair took 4,912 cells. Release 1.1 takes them back at their
-causes and holds 52,458:
+57,044, since hold repair took 4,912 cells. Release 1.1 took them back at their
+causes and held 52,458. Release 2.0 adds the stop limit's registers and logic and
+is laid out at 1.0 ns, and holds 53,050:
 
 .. list-table::
    :header-rows: 1
@@ -391,28 +392,37 @@ causes and holds 52,458:
    * - Kind
      - 1.0
      - 1.1
+     - 2.0
    * - Synthesized logic, clock gates included
      - 34,055
      - 34,053
+     - 34,574
    * - Scan flip-flops and the lockup latch
      - 11,781
      - 11,781
+     - 11,815
    * - Port buffers
      - 2,299
      - 2,299
+     - 2,212
    * - Other repair buffers
      - 3,162
      - 3,199
+     - 3,345
    * - Hold cells added
      - 4,912
      - 289
+     - 316
    * - Clock tree buffers
      - 519
      - 521
+     - 472
    * - Tie cells
      - 316
      - 316
+     - 316
    * - Taps and endcaps, not counted above
+     - 2,910
      - 2,910
      - 2,910
 
@@ -449,7 +459,9 @@ The first synthesis gave 7,393 um2 of standard cells at four lanes. With the
 macros' 3,745 um2, 52% starting utilization asks for a core of 21,419 um2. A die
 of 210.384 x 105.030 um (2.003:1, the width rounded to the placement site and the
 height to whole rows) with a margin of 1.08 um all round gives a core of 208.224 x
-102.870 um. The lane slices are 52.056 um wide. The pairs of columns meet at
+102.870 um. The outline is frozen with the RTL and kept by later releases: the
+synthesis of release 2.0 gives 7,452 um2 of cells, 52.27% of that core. The lane
+slices are 52.056 um wide. The pairs of columns meet at
 x = 53.136 and 157.248 um. An east column's memories are pulled west onto the
 placement sites, so the register files of lanes 0 and 2 start at x = 44.766 and
 148.878 um and their log memories at 36.396 and 140.508 um. The register files
@@ -587,8 +599,8 @@ placement at 1.0 ns, so it needs no RTL change.
 Hold does not move with the period, but the tree is built anew, so the input
 delay cells are chosen again on the new tree (see Hold), and the ECO's floor and
 margin were measured again on the first routed layout at 1.0 ns. Dynamic power
-scales with the clock: release 1.2's 49.25 mW on the workload at TT, about 4 mW
-of it leakage, gives about 54.3 mW at 1.0 GHz against a target of 56.0 mW, and
+scales with the clock: release 1.2's 49.25 mW on the workload at TT, about 1 mW
+of it leakage, gives about 54.6 mW at 1.0 GHz against a target of 56.0 mW, and
 the static drop about 2.35% on the worse rail against the 3% limit. Both are taken
 from sign-off's runs on the routed layout, not from this scaling.
 

@@ -242,4 +242,60 @@ standard-cell area at that stage.
      - 9,019 (cells alone)
      - 14_release_1_2
 
+   * - First pass at 1.0 ns, outline sized from the cells (stopped at placement)
+     - df96ab3
+     - placement
+     - +124.3 (path classes, ideal clocks)
+     - 0
+     -
+     -
+     -
+     -
+     - 8,951 (flow, without macros)
+     - 15_release_2_0
+   * - First layout at 1.0 ns, frozen outline, hold floor 7 ps
+     - 96bed70
+     - GDS, sign-off slack and electrical
+     - +111.9 (flow), +122.3 (sign-off)
+     - 0
+     - +6.0 (FF, sign-off)
+     - 0
+     - 8 router, between macro obstructions
+     -
+     - 9,113 (flow, without macros)
+     - 15_release_2_0
+   * - Hold floor 8 ps, margin 9 ps
+     - df31446
+     - GDS
+     - +97.6 (flow)
+     - 0
+     - +8.6 (FF, flow)
+     - 0
+     - 8 router, between macro obstructions
+     -
+     - 9,124 (flow, without macros)
+     - 15_release_2_0
+   * - Whole sign-off of d906911, SIGNOFF PASS, hand-off timing 2.1 ps off at SS hold
+     - d906911
+     - sign-off
+     - +101.5
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 2.3% / 2.4%
+     - 9,039 (cells alone)
+     - 15_release_2_0
+   * - Whole sign-off of release 2.0, SIGNOFF PASS, every project check passed
+     - 6a53e60
+     - sign-off
+     - +101.5
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 2.3% / 2.4%
+     - 9,039 (cells alone)
+     - 15_release_2_0
+
 ``signoff.csv`` is written by the sign-off command's ``--record``.

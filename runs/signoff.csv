@@ -1,21 +1,21 @@
 name,figure,value
-fce,bench_compared_gbps,921.7
+fce,bench_compared_gbps,1024
 fce,bench_stop_latency_cycles,5
-fce,bench_traffic_end_ns,11256.4
-fce,bench_traffic_start_ns,7888.4
-fce,cell_area_um2,8975.35
+fce,bench_traffic_end_ns,10384.4
+fce,bench_traffic_start_ns,7336.4
+fce,cell_area_um2,9038.8
 fce,core_area_um2,21420
 fce,die_area_um2,22096.6
 fce,excepted_endpoints,176
 fce,exceptions,13
-fce,hold_slack_ns,0.006337
-fce,max_delays_ns,1.111
-fce,period_ns,1.111
-fce,power_mw,49.1807
-fce,setup_slack_ns,0.216132
-fce,synth_cells,45880
-fce,timed_endpoints,60600
-fce,wire_length_um,520771
+fce,hold_slack_ns,0.005821
+fce,max_delays_ns,1
+fce,period_ns,1
+fce,power_mw,54.1303
+fce,setup_slack_ns,0.101518
+fce,synth_cells,46424
+fce,timed_endpoints,60770
+fce,wire_length_um,523178
 fce_eco,bench_compared_gbps,921.7
 fce_eco,bench_stop_latency_cycles,5
 fce_eco,bench_traffic_end_ns,11256.4
