@@ -337,6 +337,18 @@ The layout of release 2.0, and its drop map at TT, red at 3% of the supply:
 .. image:: ../doc/images/ir_map.png
    :width: 480
 
+``signoff run signoff/fce.toml --release -j 8`` then ran in the same clone at
+commit cc2357f, which adds only the records above, on the same build:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2481 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the first run's. Release 2.0 is that commit, cc2357f.
+
 Not run: the chip's own bump map, a formal proof of the register-port reset race
 (review case SR-3), and the four-state bench at the 1.0 ns clock ratio, since
 that bench is locked at 1.111 ns.

@@ -243,7 +243,7 @@ standard-cell area at that stage.
      - 14_release_1_2
 
    * - First pass at 1.0 ns, outline sized from the cells (stopped at placement)
-     - df96ab3
+     - before 767540e
      - placement
      - +124.3 (path classes, ideal clocks)
      - 0
@@ -288,6 +288,17 @@ standard-cell area at that stage.
      - 15_release_2_0
    * - Whole sign-off of release 2.0, SIGNOFF PASS, every project check passed
      - 6a53e60
+     - sign-off
+     - +101.5
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 2.3% / 2.4%
+     - 9,039 (cells alone)
+     - 15_release_2_0
+   * - Release run of 2.0, --release, SIGNOFF PASS
+     - cc2357f
      - sign-off
      - +101.5
      - 0

@@ -68,12 +68,15 @@ timed on their typical-only views with a 10% derate.
 
 ## Release 2.0
 
-Laager-FCE 2.0 is the commit that records the run of 6a53e60 above. That commit
-adds only the records of the run (the recorded figures, the run record, the
-pictures and the documents' figures), so its build inputs are those of 6a53e60,
-and `signoff run signoff/fce.toml --release` on the same build is the release
-bar. The RTL of 2.0 was frozen after its first full pass at 1.0 ns, and the
-outline is release 1.0's.
+Laager-FCE 2.0 is commit cc2357f. It was built by `make signoff` from a clean
+clone of commit 6a53e60, which ended SIGNOFF PASS with every project check
+passing. Commit cc2357f adds only the records of that run (the recorded figures,
+the run record, the pictures and the documents' figures), so its build inputs are
+those of 6a53e60. `signoff run signoff/fce.toml --release` then ran in the same
+clone at cc2357f on that build and ended **SIGNOFF PASS** with 29 checks passing,
+the recorded figures compared too; every figure is the same in both runs. Nothing
+is open, and the release lists no open item. The RTL of 2.0 was frozen after its
+first full pass at 1.0 ns, and the outline is release 1.0's.
 
 Release 2.0 is release 1.2's function at a 1.0 ns core clock, a drop-in for the
 same slot of the chip. Four HBM3E pseudo-channels of 32 bits at 8.0 Gb/s deliver
