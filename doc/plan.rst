@@ -647,6 +647,171 @@ register cycles than at 900 MHz.
 Both instance targets stand. On release 1.2's other cells the placed count leaves
 room for fewer than 1,000 hold cells, so it binds before the hold cell target.
 
+Spare cells, release 2.1
+------------------------
+
+Release 2.1 is release 2.0 laid out again with spare cells, so that a fix found
+after tape-out can be made in the metal and via masks alone. RTL, constraints,
+outline, pins and limits are release 2.0's, and the function does not change.
+
+Groups
+~~~~~~
+
+A group holds thirteen cells, enough for a one-bit register field with its write
+decode and read-back, or for a masked or inverted flag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Inputs
+   * - ``sdff``
+     - ``SDFHx1_ASAP7_75t_R``, the design's own scan flip-flop
+     - D on the group's low tie, CLK, SE and SI as below
+   * - ``nand2x1``, ``nand2x2``
+     - ``NAND2x1``, ``NAND2x2``
+     - high tie
+   * - ``nor2x1``, ``nor2x2``
+     - ``NOR2x1``, ``NOR2x2``
+     - low tie
+   * - ``invx2``, ``invx4``
+     - ``INVx2``, ``INVx4``
+     - low tie
+   * - ``xor2x2``
+     - ``XOR2x2``
+     - low tie
+   * - ``aoi22x1``, ``oai22x1``
+     - ``AOI22x1``, ``OAI22x1``
+     - high tie
+   * - ``bufx4``
+     - ``BUFx4``
+     - low tie
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1``
+     - none
+
+All are RVT, and none is of the ``xp`` drives that the flow bars, so a used spare
+is timed and sized like the logic around it. Each gate type comes in a weak and a
+strong drive, so that a spare can also take a long net. The two tie cells of a
+group drive only its own spare inputs (10 on the low tie, 12 on the high tie) and
+give a change both constants where it needs them. Outputs are unloaded, apart from
+the flip-flop's QN, which is on the scan chain. A spare is named
+``spare_g<NN>_<class>_<kind>``, for example ``spare_g07_lane1_received_nand2x2``,
+where the class is that of the registers around the group.
+
+Placement
+~~~~~~~~~
+
+The groups are placed right after global placement, from the placed registers,
+by ``flow/spares.tcl``. Registers fall into classes by their instance names: per
+lane the received band (S0 received word, tag and valid), the expected band, the
+matrix copy, the compare stage (S1), the later stages, the counter unit and the
+log unit, and then the stop unit with the ``fail_*`` port registers, the register
+block and the register port. First, one group is seeded at the middle of each
+lane's received band, expected band, counter unit and log unit, and of the stop
+unit, the register block and the register port, so that each has a group of its
+own and the register port a flip-flop on ``reg_clk``. The rest of the row area is
+then covered greedily on a 2 um grid: each next centre reaches the most row area
+that is still uncovered within 18 um (Manhattan), and among equals the one with
+the most placed logic around it. A centre keeps 2 um clear of the memories' hold
+buffer channels and has row area on all four sides. A covering centre whose area
+the others reach as well is dropped. The cover is of the rows, not of the cells
+placed so far, so a clock or hold buffer placed later anywhere in the rows lies in
+reach too. A group takes two adjacent rows at its centre, six cells in one and
+seven in the other, on the nearest free sites.
+
+The reach of 18 um leaves 2 um of the 20 um target for the spread of a group's
+cells about its nominal centre. The check measures from the mean of the cells'
+centres.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+A spare flip-flop takes the clock of the registers around it: the lane's gated
+clock where its class is one of the lane's pipeline (received, expected, matrix,
+compare, later stages), ``reg_clk`` in the register port, and ``clk`` in the
+counter and log units, the stop unit and the register block. The matrix words
+have gates of their own that open only on a matrix write, so a spare among them
+takes the lane's gate. The tree builder balances the spare as any other sink, and
+the clock report counts it. The spare's SE is on ``scan_en``, and it joins the
+chain of its strip when the chains are stitched, the ``reg_clk`` spare in the tail
+of chain 15. Its D is tied low, so in shift it passes the chain through and in
+``func`` it holds 0.
+
+Holding the spares
+~~~~~~~~~~~~~~~~~~
+
+Every spare is placed FIXED, so no legalization moves it. The gates and tie cells
+are marked do-not-touch when they are placed, so no repair resizes, buffers or
+removes them. The flip-flops are marked after the chains are stitched, set free
+for the clock tree and for ordering the chains by leaf, because the tree builder
+stops on a sink that may not be touched and the chain order moves their SI, and
+marked again right after. Fill goes round them. Placement writes a record of every
+spare (group, class, centre, planned clock, master, place and orientation) beside
+the placed database, and ``make spare-check`` compares a layout with it.
+
+Checks
+~~~~~~
+
+``scripts/spare_check.tcl`` reads a DEF and the record and fails on any of: a
+group missing or incomplete, a spare of the wrong cell, a spare added, removed,
+moved, turned or resized since it was placed, a gate input that is not on its
+own group's tie cell, a tie cell that drives anything outside its group, a loaded
+gate output, a spare flip-flop whose clock does not come from the planned gate or
+port, whose SE is not on ``scan_en``, whose SI is not on a chain, or whose QN
+reaches anything but scan inputs, a standard cell farther than 20 um from every
+group's centre, and a spare area outside 1% to 2% of the standard-cell area. It
+runs in CI on the placed layout and in ``make signoff`` on the final one.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A change is a file that names which spare pins join which nets and which pins
+leave their tie or net. The metal-only stage reconnects them on the routed
+database, reroutes only the nets that it touched with every cell, its place and
+the fill held, and writes the views. Sign-off's frozen check then compares the
+result with the released database, keeping base layers, pins and outline.
+
+Budget
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 2.1 target
+     - 2.1, first placement
+   * - Groups
+     - 0
+     - row area within 20 um of a centre
+     - 72 (19 seeded, 53 by cover)
+   * - Spare cells
+     - 0
+     -
+     - 936
+   * - Spare area
+     - 0
+     - 1% to 2% of the cell area
+     - 116.5 um2, about 1.3%
+   * - Standard-cell area, spares included
+     - 9,038.8 um2
+     - at most 9,250 um2
+     - see the run record
+   * - Setup at SS, ``func``
+     - +101.5 ps
+     - at least +80 ps
+     - see the run record
+   * - Power on the workload at TT
+     - 54.13 mW
+     - at most 56.0 mW
+     - see the run record
+
+More groups than the first estimate of about 50 are needed on this outline,
+because the core is only 103 um tall against a reach of 18 um, so the cover loses
+much of each diamond at the edges and round the memory columns.
+
 RTL freeze
 ----------
 

@@ -17,6 +17,18 @@ set tree_options [list -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -s
 if {[info exists ::env(CTS_ARGS)]} {
     lappend tree_options {*}$::env(CTS_ARGS)
 }
+
+# The tree builder stops on a sink that may not be touched, and the chains are
+# ordered anew below, so the spare flip-flops are set free until then.
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_sdff [$inst getName]]} {
+        lappend spare_flops $inst
+    }
+}
+foreach inst $spare_flops {
+    $inst setDoNotTouch 0
+}
 clock_tree_synthesis {*}$tree_options
 
 # A clock with ten registers or fewer can be left without a tree, which
@@ -114,6 +126,9 @@ for {set stage 0} {$stage < 16} {incr stage} {
 
 # scan chains in the order of the tree's leaves
 source [file join [file dirname [info script]] scan_order.tcl]
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
 
 # port budgets against the built tree
 estimate_parasitics -placement

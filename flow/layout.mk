@@ -45,7 +45,7 @@ scan: $(LAYOUT_DIR)/3_scan.odb
 
 # placement, scan chains and repair
 $(LAYOUT_DIR)/4_place.sha256: $(LAYOUT_DIR)/3_scan.odb FORCE
-	@$(call update_stamp,$(LAYOUT_DIR)/3_scan.odb constraints/fce_func.sdc flow/place.tcl flow/scan_stitch.tcl \
+	@$(call update_stamp,$(LAYOUT_DIR)/3_scan.odb constraints/fce_func.sdc flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
 		$(LAYOUT_COMMON),$(TOOL_VERSIONS))
 
 $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.sha256 $(LAYOUT_DIR)/3_scan.odb
@@ -73,3 +73,14 @@ check-floorplan: $(LAYOUT_DIR)/4_place.odb
 ci-flow: place check-floorplan
 
 .PHONY: pdn scan check-floorplan
+
+# Spare groups against the record of their placement: mix, ties, clocks and chains,
+# places, reach and area share. The record lies beside the DEF unless named.
+SPARE_DEF ?= $(LAYOUT_DIR)/4_place.def
+
+spare-check: $(SPARE_DEF)
+	SPARE_DEF=$(SPARE_DEF) $(if $(SPARE_RECORD),SPARE_RECORD=$(SPARE_RECORD)) $(PNR_RUN) scripts/spare_check.tcl \
+		> $(basename $(SPARE_DEF))_spares.log 2>&1; \
+		status=$$?; grep '^spare_check:' $(basename $(SPARE_DEF))_spares.log; test $$status -eq 0
+
+.PHONY: spare-check

@@ -9,7 +9,15 @@ set_dont_use $DONT_USE
 
 global_placement -timing_driven -density 0.62
 
+# Spare groups go in after global placement, fixed, and before the chains are
+# stitched, so that each spare flip-flop joins the chain of its strip.
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+foreach inst [$block getInsts] {
+    if {[string match spare_*_sdff [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 connect_supplies
 
 # port buffers and the scan enable tree

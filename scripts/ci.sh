@@ -37,6 +37,7 @@ step function signoff_verdict signoff/fce.toml build/ci/function \
     --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j 4
 step lane-hold make lane-hold-sim
 step flow make ci-flow
+step spares make spare-check
 step equivalence make equiv
 step synchronizers make sync-check SYNC_DB=build/layout/4_place.odb
 step slvt make slvt SLVT_INPUTS="build/synth/fce_top.v build/layout/placed.v"

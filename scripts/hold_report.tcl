@@ -321,7 +321,9 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
     set output [lindex [signal_pins $inst OUTPUT] 0]
-    if {[$master getType] eq "BLOCK"} {
+    if {[string match spare_* $name]} {
+        set kind "spare cells"
+    } elseif {[$master getType] eq "BLOCK"} {
         set kind macros
     } elseif {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match {*DECAP*} [$master getName]]} {
         set kind "fill and decap"
@@ -356,6 +358,7 @@ foreach kind {"synthesized logic" "scan flip-flops" "lockup latch" "port buffers
 append text [format "%-22s %7d\n" "placed, without fill" $placed]
 set logic_cells [expr {$placed - [value_or $kinds "taps and endcaps" 0] - [value_or $kinds macros 0]}]
 append text [format "%-22s %7d\n" "without taps, macros" $logic_cells]
+append text [format "%-22s %7d\n" "spare cells" [value_or $kinds "spare cells" 0]]
 append text [format "%-22s %7d\n" "fill and decap" [value_or $kinds "fill and decap" 0]]
 
 puts -nonewline $text
@@ -366,7 +369,7 @@ if {$report_file ne ""} {
 }
 set added [expr {$hold_cells - $all_resized}]
 puts "hold_report: $hold_cells hold cells ($added added, $all_resized resized), [format %.2f $all_area] um2;\
-    [join [lmap entry $summary {format "%s %d" {*}[lrange $entry 0 1]}] {, }]; $logic_cells placed instances without taps and macros"
+    [join [lmap entry $summary {format "%s %d" {*}[lrange $entry 0 1]}] {, }]; $logic_cells placed instances without taps, macros and spares"
 
 # project targets
 set missed {}

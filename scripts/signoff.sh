@@ -46,6 +46,7 @@ step slvt make slvt SLVT_INPUTS=$layout/final.v
 step clock make clock-report
 step register-clock make clock-report CLOCK_NAME=reg_clk
 step synchronizers make sync-check
+step spares make spare-check SPARE_DEF=$layout/final.def
 step hold-cells make hold-check
 step floorplan make check-floorplan
 step handoff make handoff
