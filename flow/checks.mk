@@ -47,13 +47,22 @@ scan-sim: $(DFT_DIR)/cells/asap7_lvt.v
 	$(call sim_verdict,scan,$(SCAN_RUN)/sim.log,$(SCAN_NETLIST),SCAN PASS)
 
 # four-state run through both resets
+# The bench is kept as released, with clk at 1.111 ns. The run takes a copy with
+# the period of design.json, so that the netlist sees the clocks' ratio of the
+# speed grade, and the copy must differ from the bench in that one line.
 XPROP_RUN = $(DFT_DIR)/xprop/$(notdir $(basename $(XPROP_NETLIST)))
+XPROP_BENCH = $(XPROP_RUN)/fce_xprop_tb.sv
 
 xprop-sim: $(DFT_DIR)/cells/asap7_lvt.v
-	@$(call netlist_files,$(XPROP_NETLIST),tb/fce_xprop_tb.sv,$(XPROP_RUN)/files.f)
+	@test -n "$(CORE_PERIOD_NS)" || { echo "$@: FAIL $(DESIGN_JSON) gives no core clock period"; exit 1; }
+	@mkdir -p $(XPROP_RUN)
+	@sed 's/^\(  localparam realtime CLK_PERIOD = \)1\.111;$$/\1$(CORE_PERIOD_NS);/' tb/fce_xprop_tb.sv > $(XPROP_BENCH)
+	@test "$$(diff tb/fce_xprop_tb.sv $(XPROP_BENCH) | grep -c '^>')" -eq 1 \
+		|| { echo "$@: FAIL the bench's clock period line was not changed once"; exit 1; }
+	@$(call netlist_files,$(XPROP_NETLIST),$(XPROP_BENCH),$(XPROP_RUN)/files.f)
 	@start=$$(date +%s); \
 	$(call simulate_netlist,$(XPROP_RUN)/files.f,fce_xprop_tb,$(XPROP_RUN)/sim.log,$(SIM_SEED)); \
-	$(call sim_verdict,xprop,$(XPROP_RUN)/sim.log,$(XPROP_NETLIST),XPROP PASS)
+	$(call sim_verdict,xprop,$(XPROP_RUN)/sim.log,$(XPROP_NETLIST) with clk at $(CORE_PERIOD_NS) ns,XPROP PASS)
 
 # workload on a netlist: stop latency against the limit, and the traffic window
 # as a VCD for power
