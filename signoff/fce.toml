@@ -32,10 +32,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
-# targets of release 2.0, below the limits
+# targets of releases 2.0 and 2.1, below the limits
 [[goal]]
 figure = "cell_area_um2"
 max = 9250
+
+# The spares may cost release 2.0's +101.5 ps of setup at SS no more than about 20 ps.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.080
 
 [[goal]]
 figure = "power_mw"
