@@ -165,14 +165,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A flop fed straight from the other domain is the first stage of a synchronizer, and
-# flops named as synchronizer stages are kept from the chain ends as well.
+# A flop fed straight from the other domain is the first stage of a synchronizer.
+# Such flops, those named as synchronizer stages and the spare flip-flops, which
+# would drive scan_out once a change uses them, are kept from the chain ends.
 set unsuitable {}
 foreach inst [concat $core_flops $register_flops] {
     set source [source_register $inst D]
     if {$source ne "" && [dict exists $register_set $source] != [dict exists $register_set $inst]} {
         dict set unsuitable $inst 1
     } elseif {[regexp -nocase {sync} [$inst getName]]} {
+        dict set unsuitable $inst 1
+    } elseif {[string match spare_* [$inst getName]]} {
         dict set unsuitable $inst 1
     }
 }

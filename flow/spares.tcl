@@ -51,11 +51,11 @@ proc register_class {name} {
 
 # A spare flip-flop takes the clock of the logic around it: the lane's gated
 # clock in a lane's pipeline, reg_clk in the register port, and clk elsewhere.
-# The matrix words have gates of their own that open only on a matrix write, so
-# a spare there takes the lane's gate too.
+# Every lane gate is closed while the matrix copies are written, so a spare
+# among them takes clk, as their own word gates do.
 proc class_clock {class} {
     global block lane_gates
-    if {[regexp {^lane([0-9]+)_(received|expected|matrix|compare|classify)$} $class -> lane]} {
+    if {[regexp {^lane([0-9]+)_(received|expected|compare|classify)$} $class -> lane]} {
         if {![dict exists $lane_gates $lane]} {
             error "spares: lane $lane has no clock gate"
         }
@@ -228,6 +228,29 @@ foreach class [lsort [dict keys $by_class]] {
     lappend centres $best
     lappend labels $class
     take_centre $best
+
+    # The register port gets a second group beside the first, so that a change
+    # has two reg_clk flip-flops for a synchronizer.
+    if {$class ne "regport"} continue
+    lassign [bin_centre $best] first_x first_y
+    set second ""
+    set second_distance 1e9
+    foreach point $points {
+        set bin [bin_of {*}$point]
+        if {![lindex $candidate $bin]} continue
+        lassign [bin_centre $bin] x y
+        if {abs($x - $first_x) + abs($y - $first_y) < 3 * $bin_size} continue
+        set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+        if {$distance < $second_distance} {
+            set second $bin
+            set second_distance $distance
+        }
+    }
+    if {$second ne ""} {
+        lappend centres $second
+        lappend labels $class
+        take_centre $second
+    }
 }
 set seeds [llength $centres]
 

@@ -10,8 +10,30 @@ if {[info exists ::env(SPARE_RECORD)]} {
     set record_file $::env(SPARE_RECORD)
 }
 
+# A metal-only change names the pins that it reconnects. Those pins are held to
+# nothing here, every other spare pin to the scheme.
+set changed {}
+if {[info exists ::env(SPARE_CHANGE)] && $::env(SPARE_CHANGE) ne ""} {
+    set in [open $::env(SPARE_CHANGE)]
+    foreach line [split [read $in] \n] {
+        set line [string trim [regsub {#.*} $line {}]]
+        if {$line eq ""} continue
+        if {![regexp {^connect (\S+)/(\S+) \S+$} $line -> inst pin]} {
+            puts "spare_check: FAIL unreadable change line: $line"
+            exit 1
+        }
+        dict set changed "[string map {\\ {}} $inst]/$pin" 1
+    }
+    close $in
+}
+
+proc is_changed {inst pin} {
+    return [dict exists $::changed "[string map {\\ {}} [$inst getName]]/$pin"]
+}
+
 # targets of the spare scheme
 set reach_limit 20.0
+set spread_limit 2.5
 set share_least 1.0
 set share_most 2.0
 set kinds {
@@ -67,9 +89,11 @@ proc driver_of {net} {
     return {}
 }
 
-# Follows a net back through buffers and inverters (and delay cells, where
-# allowed) to the port or the cell that drives it.
+# Follows a net back through the cells that the pattern names to the port or the
+# cell that drives it, and counts the inverters on the way.
+set inverters 0
 proc source_of {net through} {
+    set ::inverters 0
     for {set step 0} {$step < 64} {incr step} {
         if {$net eq "NULL"} {
             return {}
@@ -79,8 +103,12 @@ proc source_of {net through} {
             return $driver
         }
         set inst [[lindex $driver 1] getInst]
-        if {![regexp $through [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {![regexp $through $master]} {
             return $driver
+        }
+        if {[regexp {^(INV|CKINV)} $master]} {
+            incr ::inverters
         }
         set net [[$inst findITerm A] getNet]
     }
@@ -187,6 +215,7 @@ dict for {group members} $groups {
             if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
             set pin [$mterm getName]
             set net [$iterm getNet]
+            if {[is_changed $inst $pin]} continue
             if {[$mterm getIoType] eq "INPUT"} {
                 if {$net eq "NULL"} {
                     fail "$name/$pin is open"
@@ -195,13 +224,16 @@ dict for {group members} $groups {
                 switch -- "$kind/$pin" {
                     sdff/CLK {
                         set root [source_of $net {^(BUF|INV|CKINV)}]
+                        if {$::inverters % 2} {
+                            fail "$name/CLK takes its clock inverted"
+                        }
                         set found [expr {[lindex $root 0] eq "port" ? [lindex $root 1] : ([lindex $root 0] eq "pin" ? [[[lindex $root 1] getInst] getName] : "")}]
                         if {[plain $found] ne [dict get $planned_clock $group]} {
                             fail "$name/CLK is clocked from '[plain $found]', planned [dict get $planned_clock $group]"
                         }
                     }
                     sdff/SE {
-                        if {[source_of $net {^BUF}] ne {port scan_en}} {
+                        if {[source_of $net {^(BUF|HB|INV)}] ne {port scan_en} || $::inverters % 2} {
                             fail "$name/SE is not on scan_en"
                         }
                     }
@@ -238,6 +270,7 @@ dict for {group members} $groups {
             if {$kind in {tielo tiehi}} {
                 set most_ties [expr {max($most_ties, [llength $loads])}]
                 foreach load $loads {
+                    if {[is_changed [$load getInst] [[$load getMTerm] getName]]} continue
                     if {![string match spare_${group}_* [[$load getInst] getName]]} {
                         fail "$name drives [[$load getInst] getName]/[[$load getMTerm] getName], outside its group"
                     }
@@ -246,6 +279,9 @@ dict for {group members} $groups {
                     fail "$name drives a port"
                 }
             } elseif {$kind eq "sdff"} {
+                if {[llength [$net getBTerms]] > 0} {
+                    fail "$name/QN ends a chain at a port"
+                }
                 set pending $loads
                 while {[llength $pending] > 0} {
                     set pending [lassign $pending load]
@@ -257,6 +293,9 @@ dict for {group members} $groups {
                     }
                     if {[regexp {^(BUF|HB)} $load_master]} {
                         set next [[$load_inst findITerm Y] getNet]
+                        if {$next ne "NULL" && [llength [$next getBTerms]] > 0} {
+                            fail "$name/QN ends a chain at a port"
+                        }
                         if {$next ne "NULL"} {
                             lappend pending {*}[lsearch -all -inline -not -exact [$next getITerms] [$load_inst findITerm Y]]
                         }
@@ -274,6 +313,9 @@ puts "spare_check: tie cells drive $most_ties spare inputs at most"
 
 # reach of the groups
 set centres {}
+set flops {}
+set widest 0.0
+set widest_cell ""
 dict for {group members} $groups {
     set sum_x 0.0
     set sum_y 0.0
@@ -282,10 +324,29 @@ dict for {group members} $groups {
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
     }
-    lappend centres [list $group [expr {$sum_x / [dict size $members]}] [expr {$sum_y / [dict size $members]}]]
+    set mean_x [expr {$sum_x / [dict size $members]}]
+    set mean_y [expr {$sum_y / [dict size $members]}]
+    lappend centres [list $group $mean_x $mean_y]
+    dict for {kind inst} $members {
+        lassign [centre_of $inst] x y
+        set spread [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+        if {$spread > $widest} {
+            set widest $spread
+            set widest_cell [$inst getName]
+        }
+        if {$kind eq "sdff"} {
+            lappend flops [list $group $x $y]
+        }
+    }
+}
+puts [format "spare_check: every spare lies within %.2f um of its group's centre (farthest %s), limit %.1f um" \
+    $widest $widest_cell $spread_limit]
+if {$widest > $spread_limit} {
+    fail [format "%s lies %.2f um from its group's centre" $widest_cell $widest]
 }
 set worst 0.0
 set worst_cell ""
+set worst_flop 0.0
 set cell_area 0.0
 set spare_area 0.0
 set counted 0
@@ -312,9 +373,20 @@ foreach inst [$block getInsts] {
         set worst $nearest
         set worst_cell [$inst getName]
     }
+    set nearest 1e9
+    foreach flop $flops {
+        set distance [expr {abs($x - [lindex $flop 1]) + abs($y - [lindex $flop 2])}]
+        if {$distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest > $worst_flop} {
+        set worst_flop $nearest
+    }
 }
 puts [format "spare_check: every one of %d standard cells lies within %.2f um of a group's centre (farthest %s), limit %.1f um" \
     $counted $worst $worst_cell $reach_limit]
+puts [format "spare_check: and within %.2f um of a spare flip-flop" $worst_flop]
 if {$worst > $reach_limit} {
     fail [format "%s lies %.2f um from the nearest group's centre" $worst_cell $worst]
 }
