@@ -14,7 +14,7 @@ HANDOFF_SCENES := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%)
 HANDOFF_SDCS := $(HANDOFF_SCENES:%=$(HANDOFF_DIR)/fce_%.sdc)
 HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
 	$(HANDOFF_LIBS) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_DIR)/techsetup.tcl \
-	$(HANDOFF_DIR)/$(TOP)_scan_chains.txt
+	$(HANDOFF_DIR)/$(TOP)_scan_chains.txt $(HANDOFF_DIR)/$(TOP)_spares.csv
 HANDOFF_SLOW_PERIOD ?= 1111
 HANDOFF_CHECKS := $(HANDOFF_WORK)/slvt.log $(HANDOFF_WORK)/handoff_check.log $(HANDOFF_WORK)/handoff_gds.log \
 	$(HANDOFF_SCENES:%=$(HANDOFF_WORK)/timing_%.log) $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/slow_clock_%.log)
@@ -38,6 +38,15 @@ $(HANDOFF_SPEF): $(HANDOFF_LAYOUT)/final.def flow/handoff_spef.tcl build/tech/te
 $(HANDOFF_DIR)/$(TOP)_scan_chains.txt: $(HANDOFF_CHAINS)
 	mkdir -p $(@D)
 	cp $< $@
+
+# spare cells: instance, cell, group, place, clock and chain
+$(HANDOFF_DIR)/$(TOP)_spares.csv: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/spares.txt $(HANDOFF_CHAINS) \
+		scripts/spare_list.tcl build/tech/tech.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	SPARE_DEF=$(HANDOFF_LAYOUT)/final.def SPARE_RECORD=$(HANDOFF_LAYOUT)/spares.txt SPARE_CHAINS=$(HANDOFF_CHAINS) \
+		SPARE_LIST=$@ openroad -no_init -no_splash -exit scripts/spare_list.tcl \
+		> $(HANDOFF_WORK)/spare_list.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/spare_list.log; exit 1; }
+	grep '^spare_list:' $(HANDOFF_WORK)/spare_list.log
 
 # timing views and abstract
 HANDOFF_SESSION_INPUTS = $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_SPEF) flow/handoff.tcl flow/stage.tcl \
