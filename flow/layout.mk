@@ -75,13 +75,15 @@ ci-flow: place check-floorplan
 .PHONY: pdn scan check-floorplan
 
 # Spare groups against the record of their placement: mix, ties, clocks and chains,
-# places, reach and area share. The record lies beside the DEF unless named. The
+# places, reach and area share. The record lies beside the DEF unless named, and
+# the pins that a metal change names (SPARE_CHANGE) are left to that change. The
 # DEF is not a prerequisite, so that the check never starts a rebuild.
 SPARE_DEF ?= $(LAYOUT_DIR)/4_place.def
 
 spare-check:
 	@test -f $(SPARE_DEF) || { echo "$@: FAIL $(SPARE_DEF) is missing"; exit 1; }
-	SPARE_DEF=$(SPARE_DEF) $(if $(SPARE_RECORD),SPARE_RECORD=$(SPARE_RECORD)) $(PNR_RUN) scripts/spare_check.tcl \
+	SPARE_DEF=$(SPARE_DEF) $(if $(SPARE_RECORD),SPARE_RECORD=$(SPARE_RECORD)) \
+		$(if $(SPARE_CHANGE),SPARE_CHANGE=$(SPARE_CHANGE)) $(PNR_RUN) scripts/spare_check.tcl \
 		> $(basename $(SPARE_DEF))_spares.log 2>&1; \
 		status=$$?; grep '^spare_check:' $(basename $(SPARE_DEF))_spares.log; test $$status -eq 0
 

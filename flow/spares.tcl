@@ -430,8 +430,8 @@ foreach centre $centres {
     }
 
     set tie_nets [dict create \
-        lo [odb::dbNet_create $block "spare_${group}_tielo"] \
-        hi [odb::dbNet_create $block "spare_${group}_tiehi"]]
+        lo [odb::dbNet_create $block "spare_${group}_tie_low"] \
+        hi [odb::dbNet_create $block "spare_${group}_tie_high"]]
     set next_x [list [lindex $placements 1] [lindex $placements 4]]
     puts $record [format "group %s %s %.3f %.3f %s" $group $label $centre_x $centre_y $clock_name]
     foreach {kind master_name pair tie} $spare_mix {
