@@ -10,7 +10,9 @@ chain order and hold margins of release 1.1 the cases CR-1 to CR-12, and a revie
 the stop limit of release 1.2 and its ECO, given the changed specification and
 plan, the cases LR-1 to LR-11. A review of the 1.0 GHz speed grade of release
 2.0, given the requirements, the specification and the plan's section on the
-speed grade, added the cases GR-1 to GR-7. The runs named for LR-1 to LR-11 are
+speed grade, added the cases GR-1 to GR-7. A review of the spare cells of
+release 2.1, given the requirements, the specification and the plan's section on
+the spares, added the cases SP-1 to SP-10. The runs named for LR-1 to LR-11 are
 those of release 1.2 (commit 771f9d2), whose ECO targets are retired from the
 mainline. Each fix below is in the specification or the plan, and
 each case has the test or run that covers it. Runs are named as the testbench's
@@ -454,3 +456,95 @@ each case has the test or run that covers it. Runs are named as the testbench's
      - low
      - The port table gives 1.0 GHz, and 900 MHz for releases 1.0 to 1.2.
      - the specification
+   * - SP-1
+     - A spare flip-flop on a lane's gated clock gets no edge while its lane is
+       disabled. Every lane is disabled at each accepted matrix write and through the
+       map walk, so a spare among the matrix copies cannot hold a matrix or map bit,
+       and a per-lane setting kept in a lane band's spare misses a write made before
+       the lane is enabled.
+     - high
+     - Spares among the matrix copies take ``clk``, as the matrix words' own gates
+       do. Spares in the received, expected, compare and later bands keep the lane's
+       gate, which is open while the lane is enabled, holds a burst or is in reset.
+       A change that needs a bit written while its lane is disabled moves that
+       spare's CLK to the nearest ``clk`` net in the same metal change, and its
+       sign-off times the moved pin, or uses a group on ``clk``.
+     - ``make spare-check`` (each spare flip-flop's clock against the class rule);
+       ``make clock-report`` (spares balanced as sinks)
+   * - SP-2
+     - A change the size of release 1.2's stop limit (34 registers and about 320
+       gates) needs 34 to 45 groups, about 10,000 um2 of rows, while two to four
+       groups lie within 20 um of any point.
+     - medium
+     - The plan states the capacity of a metal-only change: a few flip-flops and
+       about 30 gates within reach of one place. A larger change is a base-layer
+       change, made as a functional ECO.
+     - the plan, Spare cells; the trial change (one group)
+   * - SP-3
+     - Likely fixes that the nearest groups cannot build: 16 more parity terms in a
+       lane's compare band, a second forwarding register in a counter unit, a log
+       read retimed by one cycle, a register at a new address with its decode and
+       read-back.
+     - medium
+     - The plan lists what a group and its neighbours can build in each unit. The
+       mix is kept.
+     - the plan, Spare cells
+   * - SP-4
+     - The register port had one ``reg_clk`` spare flip-flop, so a new status bit
+       into the register clock domain could not get its two-flop synchronizer.
+     - medium
+     - The register port is seeded with two groups. Every ``reg_clk`` spare is
+       found from ``reg_clk`` when the chains are stitched and joins the tail of
+       chain 15 behind the lockup latch.
+     - ``make spare-check``; the hand-off's spare list (chain and position);
+       ``make scan-sim``
+   * - SP-5
+     - The spare check fails on the first metal change that uses a spare, since a
+       used pin leaves its tie and a used output is loaded.
+     - medium
+     - The check takes the change file, and the pins it names are left to the
+       change. Every other spare pin, every place and every cell is still checked.
+     - ``make spare-check SPARE_CHANGE=...`` on the trial change
+   * - SP-6
+     - The plan gave a metal change as a pin file alone, with no RTL patch,
+       equivalence against the changed RTL or sign-off of its own, and the scan
+       patterns expect each spare to capture its tie.
+     - medium
+     - A metal change is made as the trial is: an RTL patch applied to a copy, the
+       change file, a sign-off configuration of its own with a frozen table that
+       keeps base layers, pins and outline, and equivalence against the patched
+       RTL's synthesis. A used spare flip-flop captures functional data in scan,
+       which the chip's test program must take from the change's chain list.
+     - ``make metal-trial``
+   * - SP-7
+     - Base layers were not defined. On ASAP7 every cell's pins and inner wiring are
+       on M1, so a change wired on M1 edits inside the cells' own layers.
+     - medium
+     - Base layers are every layer up to and including the cells' M1. Signals are
+       routed on M2 to M7, so a metal change edits M2 and above and the vias from
+       V1 up. The frozen check keeps every cell, its place and the fill.
+     - sign-off ``frozen`` with ``base_layers`` on the trial change
+   * - SP-8
+     - A register next to a memory feeding a memory input through one spare NAND2x1
+       arrives about 8 ps short of the memory's hold requirement at FF, and a metal
+       change can add no hold cell.
+     - low
+     - A change that misses hold takes the group's BUFx4 or its inverter pair into
+       the path, or a longer route, and its sign-off times hold at FF on extracted
+       parasitics.
+     - the trial change's timing of its changed paths
+   * - SP-9
+     - A spare flip-flop at a chain's end drives ``scan_out``, so once a change uses
+       it, its output drives the port's wire and the new logic.
+     - low
+     - Spare flip-flops are kept from the chain ends, and the check fails on a spare
+       output that reaches a port.
+     - ``make spare-check``
+   * - SP-10
+     - The check measured the reach from the mean of a group's cells, and a cell
+       scattered from its group could leave a register 22 um from the group's only
+       flip-flop.
+     - low
+     - The check fails on a spare more than 2.5 um from its group's centre and
+       reports the farthest distance of a cell from a spare flip-flop.
+     - ``make spare-check``

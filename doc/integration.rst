@@ -4,7 +4,8 @@ Integration notes
 Laager-FCE is delivered as a hard block, ``fce_top``, placed eight times on the
 chip. Release 2.0 is the 1.0 GHz speed grade, for HBM3E at 8.0 Gb/s per pin, and
 takes the slot of release 1.2 unchanged: the same outline, pins, pin order, pin
-layers and M9 supply pins. It is a 2:1 rectangle of 210.384 x 105.030 um with its long edges north and
+layers and M9 supply pins. Release 2.1 is release 2.0 laid out again with spare
+cells (see Spare cells), with the same function, outline and pins. It is a 2:1 rectangle of 210.384 x 105.030 um with its long edges north and
 south, routed on M1 to M7, with its power grid on M8 and M9. It is meant to abut the
 PHY to its south and the pattern generator to its north without rotation. What is
 seen at the ports and through the registers is specified in the interface
@@ -64,6 +65,11 @@ functional SDC with the core clock slowed to 1.111 ns (see Clocks).
    * - ``fce_top_scan_chains.txt``
      - The 16 scan chains in shift order, from ``scan_in[c]`` to ``scan_out[c]``,
        one instance a line, as the routed netlist has them.
+   * - ``fce_top_spares.csv``
+     - Every spare cell: instance, cell, group, the class of the registers around
+       it, place and orientation, and for a spare flip-flop its clock (the lane
+       gate's instance or the clock port) and its chain and position in
+       ``fce_top_scan_chains.txt``.
    * - ``techsetup.tcl``
      - Builds the technology set-up from the installed kit: run
        ``tclsh techsetup.tcl DIR`` with ``FLOW_HOME`` set. It keeps the RVT and LVT
@@ -424,6 +430,10 @@ shifted bit and a chain of odd length delivers the complement of what entered it
 The lockup latch does not invert. The pattern tool must take the chain order and
 the inversion from the netlist or the chain list, as both follow the layout.
 
+The spare flip-flops are on the chains like any other flip-flop, with D tied
+low, so each captures 0. A spare that a metal change uses captures functional
+data, and the chain list of that change replaces this one.
+
 In functional operation ``scan_en`` must be held at 0. In the shift mode it is an
 input timed like the other scan ports, with 4.0 ns of budget on the 100 MHz shift
 clock, and both clock pins carry that clock.
@@ -518,3 +528,23 @@ estimates, since the macros have typical-only views and no layout.
    * - Power on the workload at 1.0 GHz
      - 54.1 mW, 35.7 mW of it in the macros, which were counted with their own
        Liberty power and the rest of the estimates above
+
+Spare cells
+-----------
+
+From release 2.1 on, the block carries groups of spare cells, so that a fix found
+after tape-out can be made in the metal and via masks alone. A group holds one
+scan flip-flop (``SDFHx1``), NAND2 and NOR2 of drives 1 and 2, inverters of drives
+2 and 4, an XOR2, an AOI22, an OAI22, a BUFx4 and a low and a high tie cell. Every
+gate input is on its group's own tie cell and every gate output is open. The
+flip-flop's D is tied low, its clock is that of the registers around it and it is
+on a scan chain. Every standard cell lies within 20 um of a group's centre, and
+the spares take 1% to 2% of the cell area. ``fce_top_spares.csv`` lists them.
+
+For the chip the spares are ordinary cells: they are in the netlist, the GDS, the
+SPEF and the timing models, and they change no port, pin or function. A metal
+change of the block edits M2 and above and the vias from V1 up, since every
+cell's own wiring is on M1 and the block's signals are routed on M2 to M7. It
+keeps the outline, the pins and every cell in its place, so the chip needs the
+block's new GDS, netlist, SPEF, timing models and chain list, and its own
+masks of the same metal and via layers.

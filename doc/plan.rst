@@ -710,8 +710,9 @@ matrix copy, the compare stage (S1), the later stages, the counter unit and the
 log unit, and then the stop unit with the ``fail_*`` port registers, the register
 block and the register port. First, one group is seeded at the middle of each
 lane's received band, expected band, counter unit and log unit, and of the stop
-unit, the register block and the register port, so that each has a group of its
-own and the register port a flip-flop on ``reg_clk``. The rest of the row area is
+unit and the register block, and two beside each other at the register port, so
+that each has a group of its own and the register port two flip-flops on
+``reg_clk`` for a synchronizer. The rest of the row area is
 then covered greedily on a 2 um grid: each next centre reaches the most row area
 that is still uncovered within 18 um (Manhattan), and among equals the one with
 the most placed logic around it. A centre keeps 2 um clear of the memories' hold
@@ -729,15 +730,24 @@ Clock and scan
 ~~~~~~~~~~~~~~
 
 A spare flip-flop takes the clock of the registers around it: the lane's gated
-clock where its class is one of the lane's pipeline (received, expected, matrix,
-compare, later stages), ``reg_clk`` in the register port, and ``clk`` in the
-counter and log units, the stop unit and the register block. The matrix words
-have gates of their own that open only on a matrix write, so a spare among them
-takes the lane's gate. The tree builder balances the spare as any other sink, and
-the clock report counts it. The spare's SE is on ``scan_en``, and it joins the
-chain of its strip when the chains are stitched, the ``reg_clk`` spare in the tail
-of chain 15. Its D is tied low, so in shift it passes the chain through and in
-``func`` it holds 0.
+clock where its class is one of the lane's pipeline bands (received, expected,
+compare, later stages), ``reg_clk`` in the register port, and ``clk`` among the
+matrix copies, in the counter and log units, the stop unit and the register
+block. Every lane gate is closed while the matrix copies are written and the
+maps walked, so a spare among them takes ``clk``, as the words' own gates do. The
+lane's gate is open while the lane is enabled, holds a burst or is in reset, so a
+pipeline fix on a band's spare runs with the band. A change that needs a bit
+written while its lane is disabled moves that spare's CLK to the nearest ``clk``
+net in the same metal change, or uses a group on ``clk``.
+
+The tree builder balances the spare as any other sink, and the clock report
+counts it. The spare's SE is on ``scan_en``, and it joins the chain of its strip
+when the chains are stitched, never as a chain's last flip-flop, where a used
+spare would also drive ``scan_out``. A ``reg_clk`` spare is found from ``reg_clk``
+and joins the tail of chain 15 behind the lockup latch. Its D is tied low, so in
+shift it passes the chain through and in ``func`` it holds 0. A used spare
+flip-flop captures functional data in scan, which the chip's test program takes
+from the change's chain list.
 
 Holding the spares
 ~~~~~~~~~~~~~~~~~~
@@ -760,9 +770,50 @@ moved, turned or resized since it was placed, a gate input that is not on its
 own group's tie cell, a tie cell that drives anything outside its group, a loaded
 gate output, a spare flip-flop whose clock does not come from the planned gate or
 port, whose SE is not on ``scan_en``, whose SI is not on a chain, or whose QN
-reaches anything but scan inputs, a standard cell farther than 20 um from every
-group's centre, and a spare area outside 1% to 2% of the standard-cell area. It
-runs in CI on the placed layout and in ``make signoff`` on the final one.
+reaches anything but scan inputs, a spare more than 2.5 um from its group's
+centre, a standard cell farther than 20 um from every group's centre, and a spare
+area outside 1% to 2% of the standard-cell area. Given a change file, it leaves
+the pins that the change names to the change. It runs in CI on the placed layout
+and in ``make signoff`` on the final one.
+
+Capacity
+~~~~~~~~
+
+Two to four groups lie within 20 um of any point, so a metal-only change can
+build a few flip-flops and about 30 gates in one place: a register bit with its
+write and read-back, a masked or inverted flag, a changed term of a decode. The
+following fixes are beyond the groups within reach of their unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Fix beyond reach
+   * - Lane compare band
+     - A further term in each of 16 link parity groups (16 XOR2 a lane)
+   * - Counter unit
+     - A second forwarding register (64 flip-flops and a 6-bit compare)
+   * - Fail log
+     - The record read retimed by one cycle (64 flip-flops a lane)
+   * - Register block
+     - A register at a new address, with its decode, write, reset and read-back
+       (14 to 16 gates)
+   * - Stop unit
+     - A change the size of release 1.2's stop limit (34 registers, about 320
+       gates), which takes 34 to 45 groups
+
+Such a change is a base-layer change and is made as a functional ECO.
+
+Base layers
+~~~~~~~~~~~
+
+On ASAP7 every cell's pins and inner wiring are on M1, so the base layers are
+every layer up to and including M1. Signals are routed on M2 to M7, so a metal
+change edits M2 and above and the vias from V1 up, and never the cells. A change
+that misses hold at FF cannot add a hold cell: it takes the group's BUFx4 or its
+inverter pair into the path, or a longer route. The kit's cell views carry no
+antenna data and the kit has no diode cell, so a reconnected gate's antenna ratio
+is not judged by the router or by sign-off.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
