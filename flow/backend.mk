@@ -147,3 +147,14 @@ ir-map:
 	python3 scripts/ir_summary.py $(LAYOUT_DIR)/ir_$(IR_STAGE) $(LAYOUT_DIR)/ir_$(IR_STAGE)/map.png
 
 .PHONY: ir-map
+
+# the spare cells highlighted over the final layout
+spares-image:
+	@test -f $(LAYOUT_DIR)/final.def || { echo "$@: FAIL $(LAYOUT_DIR)/final.def is missing"; exit 1; }
+	LAYOUT_DIR=$(LAYOUT_DIR) openroad -no_splash -threads 4 \
+		-exit flow/spares_image.tcl > $(LAYOUT_DIR)/spares_image.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/spares_image.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(or $(PYTHON_EXE),python3) scripts/spares_image.py $(LAYOUT_DIR)/spares_boxes.txt $(LAYOUT_DIR)/spares.png \
+		>> $(LAYOUT_DIR)/spares_image.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/spares_image.log; exit 1; }
+	grep '^spares_image:' $(LAYOUT_DIR)/spares_image.log
+
+.PHONY: spares-image
