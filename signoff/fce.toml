@@ -87,9 +87,12 @@ reason = "the core's read data are held while its acknowledge is high and loaded
 # Bursts offered on every lane through a core reset, in its first cycle after it
 # and while the lanes stay disabled, with an access in the first register cycle
 # after the reset. Written from the specification after the draw over the 2.0 RTL
-# left a lane's ready register resetting to 1 uncaught by the main bench.
+# left a lane's ready register resetting to 1 uncaught by the main bench. The
+# dropped run saturates every lane's dropped count and clears it through CLEAR
+# and by a core reset. The stop_status run writes STOP_STATUS with bit 0 clear,
+# which must change nothing, and then with bit 0 set.
 [[extra_bench]]
 top = "fce_reset_traffic_tb"
 files = ["model/fakeregfile_64x64.v", "model/fakeram_256x64.v", "model/fce_ref.sv", "tb/fce_stimulus.sv", "tests/fce_reset_traffic_tb.sv"]
 inc = ["tb"]
-plusargs = ["+seed=1", "+seed=2"]
+plusargs = ["+seed=1", "+seed=2", "+test=dropped", "+test=stop_status"]

@@ -16,11 +16,16 @@ module fce_reset_traffic_tb;
   localparam int RESET_LENGTHS[4] = '{2, 3, 4, 6};
   localparam int RESET_PHASES[3] = '{0, 3, 6};
   localparam int FIRST_KINDS = 6;
+  localparam bit [15:0] DROPPED_MAX = 16'hffff;
+  localparam bit [15:0] DROPPED_CHECKPOINT = 16'd65000;
+  localparam int SATURATED_CYCLES = 1000;
+  localparam int DRAIN_CYCLES = 16;
 
   typedef enum int {
     MODE_DROP,
     MODE_ACCEPT,
-    MODE_INFER
+    MODE_INFER,
+    MODE_STOPPING
   } accept_mode_t;
 
   typedef enum int {
@@ -100,6 +105,7 @@ module fce_reset_traffic_tb;
   accept_mode_t lane_mode[L];
   pending_t pending[L][$];
   int first_accept[L];
+  int first_drop[L];
   bit [5:0] entry_base;
 
   // core reset
@@ -126,6 +132,8 @@ module fce_reset_traffic_tb;
   bit stop_flag;
   bit [L-1:0] stop_lanes;
   bit [L-1:0] requests_due;
+  bit stop_clearing;
+  bit stop_fell;
 
   // register side
   bit req_sampled;
@@ -254,7 +262,14 @@ module fce_reset_traffic_tb;
         stop_flag = 1'b1;
     end
     requests_due = '0;
-    if (edge_now >= 3 && fail_stop !== stop_flag)
+    if (edge_now < 3)
+      return;
+    if (stop_clearing) begin
+      if (fail_stop === 1'b0)
+        stop_fell = 1'b1;
+      else if (fail_stop !== stop_flag || stop_fell)
+        fail($sformatf("fail_stop %b during a STOP_STATUS clear, expected %b", fail_stop, stop_fell ? 1'b0 : stop_flag));
+    end else if (fail_stop !== stop_flag)
       fail($sformatf("fail_stop %b, expected %b", fail_stop, stop_flag));
   endfunction
 
@@ -278,6 +293,14 @@ module fce_reset_traffic_tb;
             if (!take && first_accept[l] >= 0)
               fail($sformatf("lane %0d: dropped the burst of edge %0d after accepting from edge %0d",
                              l, p.capture_edge, first_accept[l]));
+          end
+          MODE_STOPPING: begin
+            take = (seen[7] === 1'b1);
+            if (take && first_drop[l] >= 0)
+              fail($sformatf("lane %0d: accepted the burst of edge %0d after dropping from edge %0d",
+                             l, p.capture_edge, first_drop[l]));
+            if (!take && first_drop[l] < 0)
+              first_drop[l] = p.capture_edge;
           end
           default: take = 1'b0;
         endcase
@@ -439,6 +462,28 @@ module fce_reset_traffic_tb;
         ADDR_STOP_MASK: stop_mask = data[4:0];
         ADDR_STOP_LIMIT: stop_limit = data[15:0];
         ADDR_ERROR: error_flags &= ~data[3:0];
+        ADDR_STOP_STATUS:
+          if (data[0]) begin
+            stop_flag = 1'b0;
+            stop_lanes = '0;
+            stop_count = '0;
+          end
+        ADDR_CLEAR: begin
+          if (((data[L-1:0] | data[L+7:8]) & lane_enable) != 0)
+            error_flags[ERROR_CLEAR_REFUSED] = 1'b1;
+          else
+            for (int l = 0; l < L; l++) begin
+              // a flat loop, which the simulator does not unroll at every write
+              if (data[l])
+                for (int i = 0; i < ENTRIES * 4; i++)
+                  counters[l][i / 4][i % 4] = '0;
+              if (data[8 + l]) begin
+                log_count[l] = 0;
+                log_dropped[l] = '0;
+                log_oldest[l] = '0;
+              end
+            end
+        end
         default: fail($sformatf("bench: no model of a write to %h", addr));
       endcase
   endfunction
@@ -521,31 +566,37 @@ module fce_reset_traffic_tb;
     end
   endtask
 
+  // read_check is called from here alone, because the simulator inlines a task
+  // at every call
+  task automatic check_reads(bit [15:0] addresses[$]);
+    foreach (addresses[i])
+      read_check(addresses[i]);
+  endtask
+
   task automatic check_entries(int l, bit [5:0] first, int count);
+    bit [15:0] addresses[$];
     for (int e = 0; e < count; e++)
       for (int c = 0; c < 4; c++)
-        read_check(counter_address(l, first + e, c));
+        addresses.push_back(counter_address(l, first + e, c));
+    check_reads(addresses);
   endtask
 
   task automatic check_logs(bit records);
+    bit [15:0] addresses[$];
     for (int l = 0; l < L; l++) begin
-      read_check(log_address(l, LOG_STATUS));
-      read_check(log_address(l, LOG_DROPPED));
+      addresses.push_back(log_address(l, LOG_STATUS));
+      addresses.push_back(log_address(l, LOG_DROPPED));
       if (records) begin
-        read_check(log_address(l, LOG_RECORD_LO));
-        read_check(log_address(l, LOG_RECORD_HI));
+        addresses.push_back(log_address(l, LOG_RECORD_LO));
+        addresses.push_back(log_address(l, LOG_RECORD_HI));
       end
     end
+    check_reads(addresses);
   endtask
 
   task automatic check_control();
-    read_check(ADDR_LANE_ENABLE);
-    read_check(ADDR_STOP_MASK);
-    read_check(ADDR_STOP_STATUS);
-    read_check(ADDR_STATUS);
-    read_check(ADDR_ERROR);
-    read_check(ADDR_STOP_LIMIT);
-    read_check(ADDR_STOP_COUNT);
+    check_reads('{ADDR_LANE_ENABLE, ADDR_STOP_MASK, ADDR_STOP_STATUS, ADDR_STATUS,
+                  ADDR_ERROR, ADDR_STOP_LIMIT, ADDR_STOP_COUNT});
   endtask
 
   function automatic bit [15:0] first_address(first_access_t kind, int trial);
@@ -674,13 +725,196 @@ module fce_reset_traffic_tb;
     repeat (ENABLED_CYCLES) @(negedge clk);
   endtask
 
+  // lane disable with traffic on
+
+  // acceptance stops at an edge that the host cannot see, so the bursts of the
+  // access are inferred from fail_valid, as for the enable
+  task automatic disable_lanes();
+    int unsigned raise_edge;
+    for (int l = 0; l < L; l++) begin
+      first_drop[l] = -1;
+      lane_mode[l] = MODE_STOPPING;
+    end
+    raise_edge = edge_now;
+    write_reg(ADDR_LANE_ENABLE, 32'h0);
+    for (int l = 0; l < L; l++)
+      lane_mode[l] = MODE_DROP;
+    repeat (DRAIN_CYCLES) @(negedge clk);
+    for (int l = 0; l < L; l++) begin
+      if (first_drop[l] < 0 || first_drop[l] > int'(ack_edge))
+        fail($sformatf("lane %0d: first burst dropped at edge %0d, reg_ack seen at edge %0d",
+                       l, first_drop[l], ack_edge));
+      else if (first_drop[l] <= int'(raise_edge))
+        fail($sformatf("lane %0d: burst of edge %0d dropped before the disable was raised", l, first_drop[l]));
+      if (first_drop[l] != first_drop[0])
+        fail($sformatf("lane %0d stopped at edge %0d, lane 0 at edge %0d", l, first_drop[l], first_drop[0]));
+    end
+  endtask
+
+  task automatic pause_traffic();
+    traffic_on = 1'b0;
+    repeat (DRAIN_CYCLES) @(negedge clk);
+  endtask
+
+  task automatic core_reset(int cycles);
+    int seen_resets;
+    seen_resets = reset_count;
+    reset_delay = 0;
+    reset_length = cycles;
+    reset_armed = 1'b1;
+    while (reset_count == seen_resets)
+      @(negedge clk);
+    while (!reset_released)
+      @(negedge clk);
+  endtask
+
+  // dropped count saturation
+
+  function automatic bit dropped_reached(bit [15:0] value);
+    for (int l = 0; l < L; l++)
+      if (log_dropped[l] < value)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit [31:0] clear_data(bit [L-1:0] counter_lanes, bit [L-1:0] log_lanes);
+    return {16'h0, 8'(log_lanes), 8'(counter_lanes)};
+  endfunction
+
+  function automatic bit [L-1:0] even_lanes();
+    bit [L-1:0] lanes;
+    for (int l = 0; l < L; l++)
+      lanes[l] = (l % 2 == 0);
+    return lanes;
+  endfunction
+
+  // every lane fails in every cycle, so all logs are full and drop together
+  task automatic saturate_dropped();
+    while (!dropped_reached(DROPPED_CHECKPOINT))
+      @(negedge clk);
+    pause_traffic();
+    check_logs(1'b1);
+
+    traffic_on = 1'b1;
+    while (!dropped_reached(DROPPED_MAX))
+      @(negedge clk);
+    check_logs(1'b0);
+    repeat (SATURATED_CYCLES) @(negedge clk);
+    check_logs(1'b0);
+
+    pause_traffic();
+    check_logs(1'b1);
+    traffic_on = 1'b1;
+  endtask
+
+  task automatic dropped_test();
+    bit [L-1:0] even;
+    even = even_lanes();
+
+    // saturated, then cleared through CLEAR
+    $display("%.1f ns: dropped count to saturation, then CLEAR", $realtime);
+    saturate_dropped();
+
+    // refused while the lanes are enabled
+    write_reg(ADDR_CLEAR, clear_data('0, '1));
+    read_check(ADDR_ERROR);
+    check_logs(1'b0);
+    write_reg(ADDR_ERROR, 32'(1 << ERROR_CLEAR_REFUSED));
+
+    // even logs alone, then odd logs with every lane's counters
+    disable_lanes();
+    check_control();
+    write_reg(ADDR_CLEAR, clear_data('0, even));
+    read_check(ADDR_ERROR);
+    check_logs(1'b1);
+    check_entries(0, entry_base, 4);
+    write_reg(ADDR_CLEAR, clear_data('1, ~even));
+    check_control();
+    check_logs(1'b1);
+    for (int l = 0; l < L; l++)
+      check_entries(l, entry_base, 4);
+
+    // saturated again, then cleared by a core reset
+    $display("%.1f ns: dropped count to saturation, then core reset", $realtime);
+    enable_lanes();
+    saturate_dropped();
+    core_reset(3);
+    check_logs(1'b1);
+    check_control();
+
+    // counting again from 0
+    program_matrix();
+    enable_lanes();
+    repeat (LOG_SLOTS + 40) @(negedge clk);
+    pause_traffic();
+    check_logs(1'b1);
+  endtask
+
+  // STOP_STATUS writes
+
+  // fail_stop falls at an edge that the host cannot see, so it may fall once at
+  // any edge of the access and must be low once the access has ended
+  task automatic clear_stop_status();
+    bit raised;
+    raised = stop_flag;
+    stop_fell = 1'b0;
+    stop_clearing = 1'b1;
+    write_reg(ADDR_STOP_STATUS, 32'h1);
+    stop_clearing = 1'b0;
+    if (raised && !stop_fell)
+      fail("fail_stop held through the STOP_STATUS clear");
+  endtask
+
+  task automatic stop_status_without_clear();
+    bit [31:0] values[3];
+    values = '{32'h0, 32'(((1 << L) - 1) << 8), 32'hffff_fffe};
+    foreach (values[i]) begin
+      write_reg(ADDR_STOP_STATUS, values[i]);
+      read_check(ADDR_STOP_STATUS);
+      read_check(ADDR_STOP_COUNT);
+    end
+    read_check(ADDR_ERROR);
+  endtask
+
+  task automatic stop_status_test();
+    // quiet, count below saturation
+    $display("%.1f ns: STOP_STATUS writes without bit 0, quiet", $realtime);
+    pause_traffic();
+    if (!stop_flag || stop_count == 0 || stop_count == STOP_COUNT_MAX)
+      fail($sformatf("bench: stop %b and count %0d after bring-up", stop_flag, stop_count));
+    check_control();
+    stop_status_without_clear();
+    clear_stop_status();
+    check_control();
+
+    // in traffic, count saturated
+    $display("%.1f ns: STOP_STATUS writes without bit 0, in traffic", $realtime);
+    traffic_on = 1'b1;
+    while (stop_count != STOP_COUNT_MAX)
+      @(negedge clk);
+    stop_status_without_clear();
+    pause_traffic();
+    clear_stop_status();
+    check_control();
+
+    // raised again after the clear
+    traffic_on = 1'b1;
+    repeat (20) @(negedge clk);
+    pause_traffic();
+    check_control();
+  endtask
+
   // run control
 
   initial begin
     int unsigned limit_us;
     int unsigned seed;
     int trial;
+    string test;
+    string title;
     seed = 1;
+    test = "reset";
+    void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     errors = 0;
@@ -716,8 +950,12 @@ module fce_reset_traffic_tb;
     ack_rises = 0;
     ack_edge = 0;
     core_reset_state();
-    for (int l = 0; l < L; l++)
+    stop_clearing = 1'b0;
+    stop_fell = 1'b0;
+    for (int l = 0; l < L; l++) begin
       first_accept[l] = -1;
+      first_drop[l] = -1;
+    end
 
     image = new();
     distinct_matrix(image, 7, 3);
@@ -733,17 +971,31 @@ module fce_reset_traffic_tb;
         finish_bench();
       end
     join_none
-    $display("core reset in traffic, seed %0d, clock period %.3f ns", seed, period_ns);
+    case (test)
+      "reset": title = "core reset in traffic";
+      "dropped": title = "dropped count cleared through CLEAR and by a core reset";
+      "stop_status": title = "STOP_STATUS writes with and without bit 0";
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        finish_bench();
+      end
+    endcase
+    $display("%s, seed %0d, clock period %.3f ns", title, seed, period_ns);
     started = 1'b1;
 
     bring_up();
-
-    trial = 0;
-    foreach (RESET_PHASES[p])
-      foreach (RESET_LENGTHS[n]) begin
-        reset_trial(trial, RESET_LENGTHS[n], RESET_PHASES[p]);
-        trial++;
-      end
+    if (test == "dropped")
+      dropped_test();
+    else if (test == "stop_status")
+      stop_status_test();
+    else begin
+      trial = 0;
+      foreach (RESET_PHASES[p])
+        foreach (RESET_LENGTHS[n]) begin
+          reset_trial(trial, RESET_LENGTHS[n], RESET_PHASES[p]);
+          trial++;
+        end
+    end
     finish_bench();
   end
 
