@@ -288,6 +288,7 @@ dict for {group members} $groups {
                     set load_inst [$load getInst]
                     set load_master [[$load_inst getMaster] getName]
                     set load_pin [[$load getMTerm] getName]
+                    if {[is_changed $load_inst $load_pin]} continue
                     if {([string match SDFH* $load_master] && $load_pin eq "SI") || ([string match DLL* $load_master] && $load_pin eq "D")} {
                         continue
                     }
