@@ -818,11 +818,33 @@ is not judged by the router or by sign-off.
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-A change is a file that names which spare pins join which nets and which pins
-leave their tie or net. The metal-only stage reconnects them on the routed
-database, reroutes only the nets that it touched with every cell, its place and
-the fill held, and writes the views. Sign-off's frozen check then compares the
-result with the released database, keeping base layers, pins and outline.
+A change is a text file with one line ``connect INSTANCE/PIN NET`` for each pin
+that it moves, and ``#`` starts a comment. The pin leaves its tie or net and joins
+NET, which is created when the layout has no net of that name, so an unused input
+returns to its group's tie net by naming that net. ``flow/metal_eco.tcl`` applies
+the lines to the routed database, clears do-not-touch on the instances that they
+name and sets it again afterwards, destroys the wires of every net that lost or
+gained a pin, and routes those nets again, incrementally in the global router and
+then in detail. Every cell, its place and the fill are held. The stage checks
+antennas, writes the database, DEF, netlist and the SPEF of both corners, and
+reports the paths through the changed nets at SS and FF in both modes. Make writes
+the GDS with the release's merge. The stage also compares the wiring of every
+other net with the start DEF, because the router may move a neighbour to make
+way.
+
+A change is made as the ECO rules ask: its RTL patch is applied to a copy of the
+RTL and resynthesized, its sign-off configuration has a frozen table against the
+released DEF that keeps base layers, pins and outline, and equivalence is proved
+against the patched RTL's synthesis. A register that the change puts into a spare
+flip-flop has its RTL name only in the resynthesized netlist, so the equivalence
+job is given a list that pairs the two names. ``make spare-check`` with the
+change file holds every spare pin that the change does not name to the scheme.
+
+The first trial of the stage, bit 8 of ``STOP_MASK`` as a mask of lane 2's
+``fail_link``, read back in bit 8, is kept in ``eco/spare_trial`` with its RTL
+patch, change file and sign-off configuration ``signoff/fce_trial.toml``. ``make
+metal-trial`` runs it on a copy of the 2.1 layout in ``build/trial``. It is not
+released and is not part of ``make signoff`` or CI.
 
 Budget
 ~~~~~~
