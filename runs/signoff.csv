@@ -3,19 +3,19 @@ fce,bench_compared_gbps,1024
 fce,bench_stop_latency_cycles,5
 fce,bench_traffic_end_ns,10384.4
 fce,bench_traffic_start_ns,7336.4
-fce,cell_area_um2,9038.8
+fce,cell_area_um2,9184.54
 fce,core_area_um2,21420
 fce,die_area_um2,22096.6
 fce,excepted_endpoints,176
 fce,exceptions,13
-fce,hold_slack_ns,0.005821
+fce,hold_slack_ns,0.006138
 fce,max_delays_ns,1
 fce,period_ns,1
-fce,power_mw,54.1303
-fce,setup_slack_ns,0.101518
+fce,power_mw,54.3967
+fce,setup_slack_ns,0.099647
 fce,synth_cells,46424
-fce,timed_endpoints,60770
-fce,wire_length_um,523178
+fce,timed_endpoints,60989
+fce,wire_length_um,523675
 fce_eco,bench_compared_gbps,921.7
 fce_eco,bench_stop_latency_cycles,5
 fce_eco,bench_traffic_end_ns,11256.4
