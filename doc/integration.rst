@@ -210,14 +210,14 @@ each must meet setup and hold (figures under Port budgets).
 crossing between the two is inside the block, so the chip may declare the two
 clocks asynchronous. In the shift mode both pins must carry one shift clock in
 phase. The ``reg_clk`` tree has a chain of buffers at its root that brings its
-insertion to that of ``clk`` (means within 1 ps at every corner on the 2.0
-layout), and the worst hold between the two clocks in shift is +9.7 ps at FF by
-the flow's timing of the 2.0 layout (``u_regport.address[11]`` to
-``u_regs.address_q[11]``, +10.0 ps the other way). The chip must therefore deliver
-the two shift clocks to the pins within 9 ps of each other, less its own
+insertion to that of ``clk`` (on the 2.1 layout the ``reg_clk`` mean is 8.6 ps
+later at SS, 6.8 at TT and 4.0 at FF), and the worst hold between the two clocks
+in shift is +9.8 ps at FF by the flow's timing of the 2.1 layout (``u_regs`` to
+``u_regport.reg_rdata[7]``, +16.5 ps the other way). The chip must therefore
+deliver the two shift clocks to the pins within 9 ps of each other, less its own
 uncertainty. Releases 1.1 and 1.2 allowed 13 ps.
 
-.. list-table:: Clock insertion delay and skew in ps, layout of release 2.0 (run of commit 6a53e60)
+.. list-table:: Clock insertion delay and skew in ps, layout of release 2.1 (run of commit f5275c5)
    :header-rows: 1
 
    * - Clock and corner
@@ -226,37 +226,39 @@ uncertainty. Releases 1.1 and 1.2 allowed 13 ps.
      - Latest sink
      - Skew
    * - ``clk`` SS
-     - 206.7
-     - 230.2
-     - 250.4
-     - 43.7
+     - 209.7
+     - 228.8
+     - 249.1
+     - 39.4
    * - ``clk`` TT
-     - 153.2
-     - 170.6
-     - 186.3
-     - 33.1
+     - 153.0
+     - 169.6
+     - 185.2
+     - 32.2
    * - ``clk`` FF
-     - 123.1
-     - 137.7
-     - 151.2
-     - 28.1
+     - 121.9
+     - 136.9
+     - 149.4
+     - 27.5
    * - ``reg_clk`` SS
-     - 230.7
-     - 230.9
-     - 231.3
-     - 0.7
+     - 236.2
+     - 237.4
+     - 238.6
+     - 2.4
    * - ``reg_clk`` TT
-     - 171.0
-     - 172.1
-     - 172.8
-     - 1.8
+     - 176.0
+     - 176.4
+     - 177.2
+     - 1.1
    * - ``reg_clk`` FF
-     - 136.1
-     - 137.8
-     - 138.9
-     - 2.8
+     - 140.1
+     - 140.9
+     - 141.5
+     - 1.4
 
-The ``clk`` figures count the 11,726 flip-flops and the 12 memory clock pins, and the ``reg_clk`` figures its 88 flip-flops. The memory
+The ``clk`` figures count the 11,797 flip-flops, 71 spare flip-flops among them,
+and the 12 memory clock pins, and the ``reg_clk`` figures its 90 flip-flops, two
+of them spares. The memory
 clock pins are the earliest sinks on purpose, about 20 ps before the mean at SS,
 which gives their 50 ps hold time most of what it needs. Each sink's latency is
 the middle of its early and late arrival with the block's derates. ``make
@@ -322,7 +324,7 @@ side of each budget.
      - held at 0
      - input 4.0 ns
 
-.. list-table:: Worst slack in ps at sign-off, layout of release 2.0 (run of commit 6a53e60)
+.. list-table:: Worst slack in ps at sign-off, layout of release 2.1 (run of commit f5275c5)
    :header-rows: 1
 
    * - Check
@@ -330,25 +332,25 @@ side of each budget.
      - TT
      - FF
    * - Setup, functional mode, 1.0 ns
-     - +101.5
-     - +219.3
-     - +265.3
+     - +99.6
+     - +239.1
+     - +270.7
    * - Hold, functional mode
-     - +16.1
-     - +13.0
-     - +5.8
+     - +17.6
+     - +13.4
+     - +6.1
    * - Setup, shift mode
-     - +4,583
-     - +4,634
-     - +4,660
+     - +4,594
+     - +4,638
+     - +4,662
    * - Hold, shift mode
-     - +16.1
-     - +13.0
-     - +5.8
+     - +17.6
+     - +13.4
+     - +6.1
    * - Setup, functional mode, 1.111 ns (delivered views, hand-off check)
-     - +212.5
-     - +330.3
-     - +376.3
+     - +210.6
+     - +350.1
+     - +381.7
 
 The worst hold paths of the two modes are the same paths, which is why their
 figures agree.
@@ -421,8 +423,8 @@ synchronous, and the clock gates take ``scan_en`` as their test enable, so every
 register shifts. Chains take strips of flip-flops of equal count from west to
 east, chain 0 at the west. After the clock tree is built, the flip-flops of each
 chain that share a leaf of the tree follow each other, so the order is no longer
-one of location. ``fce_top_scan_chains.txt`` gives it. Chain 15, at the east edge, ends with the 88 ``reg_clk``
-flip-flops behind the lockup latch ``scan_lockup``, a latch that is transparent
+one of location. ``fce_top_scan_chains.txt`` gives it. Chain 15, at the east edge, ends with the 90 ``reg_clk``
+flip-flops, two of them spares, behind the lockup latch ``scan_lockup``, a latch that is transparent
 while ``clk`` is low.
 
 ASAP7's scan flip-flop has only an inverted output, so every stage inverts the
@@ -438,20 +440,17 @@ In functional operation ``scan_en`` must be held at 0. In the shift mode it is a
 input timed like the other scan ports, with 4.0 ns of budget on the 100 MHz shift
 clock, and both clock pins carry that clock.
 
-.. list-table:: Scan chains, layout of release 2.0 (run of commit 6a53e60)
+.. list-table:: Scan chains, layout of release 2.1 (run of commit f5275c5)
    :header-rows: 1
 
    * - Chains
      - Flip-flops
      - Output against input
-   * - 0 to 5
-     - 739 each
+   * - 0 to 14
+     - 743 each
      - inverted
-   * - 6 to 14
-     - 738 each
-     - true
    * - 15
-     - 738: 650 on ``clk``, the lockup latch, 88 on ``reg_clk``
+     - 742: 652 on ``clk``, the lockup latch, 90 on ``reg_clk``
      - true
 
 Power
@@ -512,7 +511,7 @@ log memory (``fakeram_256x64``), so that each draws at least the 5 and 3 mW that
 the specification assumes. At 1.0 GHz the eight draw 35.7 mW. These are
 estimates, since the macros have typical-only views and no layout.
 
-.. list-table:: Power and static IR drop at TT, layout of release 2.0 (run of commit 6a53e60)
+.. list-table:: Power and static IR drop at TT, layout of release 2.1 (run of commit f5275c5)
    :header-rows: 1
 
    * - Figure
@@ -524,9 +523,9 @@ estimates, since the macros have typical-only views and no layout.
    * - Median and 90th percentile cell drop, VDD
      - 0.9 and 3.9 mV
    * - Median and 90th percentile cell drop, VSS
-     - 2.9 and 5.7 mV
+     - 3.0 and 5.7 mV
    * - Power on the workload at 1.0 GHz
-     - 54.1 mW, 35.7 mW of it in the macros, which were counted with their own
+     - 54.4 mW, 35.7 mW of it in the macros, which were counted with their own
        Liberty power and the rest of the estimates above
 
 Spare cells

@@ -241,9 +241,9 @@ for at 1.0 ns:
   metastable state, about 0.85 ns at SS against about 0.96 ns at 900 MHz. That
   time is set by the capture period, not by the bound. The kit gives no
   metastability data, so no MTBF is computed. The hold exception is meant for
-the crossing alone, so ``make sync-check`` walks every path into such a stage back
-to its launching registers and their clocks, and fails unless each comes from the
-other clock.
+  the crossing alone, so ``make sync-check`` walks every path into such a stage
+  back to its launching registers and their clocks, and fails unless each comes
+  from the other clock.
 
 Resets
 ------
@@ -855,31 +855,33 @@ Budget
    * - Figure
      - 2.0
      - 2.1 target
-     - 2.1, first placement
+     - 2.1 as released
    * - Groups
      - 0
      - row area within 20 um of a centre
-     - 72 (19 seeded, 53 by cover)
+     - 73 (20 seeded, 53 by cover), every cell within 17.75 um
    * - Spare cells
      - 0
      -
-     - 936
+     - 949
    * - Spare area
      - 0
      - 1% to 2% of the cell area
-     - 116.5 um2, about 1.3%
+     - 118.1 um2, 1.29%
    * - Standard-cell area, spares included
      - 9,038.8 um2
      - at most 9,250 um2
-     - see the run record
+     - 9,184.5 um2
    * - Setup at SS, ``func``
      - +101.5 ps
      - at least +80 ps
-     - see the run record
+     - +99.6 ps
    * - Power on the workload at TT
      - 54.13 mW
      - at most 56.0 mW
-     - see the run record
+     - 54.40 mW
+
+The released figures are those of the run record *Release 2.1, spare cells*.
 
 More groups than the first estimate of about 50 are needed on this outline,
 because the core is only 103 um tall against a reach of 18 um, so the cover loses

@@ -308,5 +308,71 @@ standard-cell area at that stage.
      - 2.3% / 2.4%
      - 9,039 (cells alone)
      - 15_release_2_0
+   * - First placement with spare groups
+     - 8a3f55a
+     - placement
+     - +124.3 (flow)
+     - 0
+     -
+     -
+     -
+     -
+     - 9,021 (spares included)
+     - 16_release_2_1
+   * - First 2.1 layout, 72 groups
+     - 8ee65b8
+     - GDS
+     - +107.6 (flow)
+     - 0
+     - +9.1 (FF, flow)
+     - 0
+     - 8 router, between macro obstructions
+     -
+     - 9,170 (spares included)
+     - 16_release_2_1
+   * - Spares after review, 73 groups
+     - 2cddff1
+     - GDS; sign-off stopped in its netlist reader
+     - +92.6 (flow)
+     - 0
+     - +8.9 (FF, flow)
+     - 0
+     - 8 router, between macro obstructions
+     -
+     - 9,185 (spares included)
+     - 16_release_2_1
+   * - Tie nets renamed, whole sign-off, SIGNOFF PASS
+     - f0751fe
+     - sign-off
+     - +99.6
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 2.3% / 2.4%
+     - 9,185 (cells alone)
+     - 16_release_2_1
+   * - Trial metal-only change on the 2.1 layout, frozen, equiv and slack
+     - 5fbcf9d
+     - sign-off, only frozen, equiv and slack
+     - +100.5
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 8 router, beside the register files
+     -
+     - 9,185 (cells alone)
+     - 16_release_2_1
+   * - Whole sign-off of release 2.1, SIGNOFF PASS, every project check passed
+     - f5275c5
+     - sign-off
+     - +99.6
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 2.3% / 2.4%
+     - 9,185 (cells alone)
+     - 16_release_2_1
 
 ``signoff.csv`` is written by the sign-off command's ``--record``.
