@@ -18,7 +18,7 @@ Releases 1.0 to 1.2 ran at 900 MHz.
 Release 2.1 was built by `make signoff` from a clean clone of commit f5275c5,
 which rebuilt the layout from its sources, ran the whole sign-off of
 `signoff/fce.toml` and the project's own checks. The sign-off ended **SIGNOFF
-PASS** (29 checks pass), and all 15 project checks passed, `signoff: 16 passed, 0 failed` (run record
+PASS** (28 checks pass), and all 15 project checks passed, `signoff: 16 passed, 0 failed` (run record
 [Release 2.1, spare cells](runs/16_release_2_1.rst), figures in
 [runs/signoff.csv](runs/signoff.csv)). The design is signed off at 1.0 GHz.
 Nothing is open, so [signoff/](signoff/) holds no pending list. Figures below are
@@ -78,8 +78,7 @@ timed on their typical-only views with a 10% derate.
 Release 2.1 is the layout of commit f5275c5. `make signoff` from a clean clone of
 that commit ended SIGNOFF PASS with every project check passing, and commit
 4404779 adds only the figures that run recorded, so its build inputs are those of
-f5275c5. Release 2.0 (commit cc2357f) stays buildable with `make
-signoff` in a clean clone of its commit.
+f5275c5.
 
 Release 2.1 is release 2.0's RTL, constraints, outline, pins and limits, laid
 out again with spare cells. What changed against release 2.0:
