@@ -113,7 +113,6 @@ until the job was told which spare holds it.
    metal_eco: 38.40 s wall, 3040928 kB peak
    PASS  frozen       3 of 3 items passed        cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 17
    PASS  equiv        6 of 6 items passed        11881 of 11881 registers' next states proved equal to the synthesised netlist
-   Verdict: EQUIVALENT (exit 0)
    PASS  slack        36 of 36 items passed      setup 0.10049 ns, hold 0.006138 ns
 
 .. list-table::
@@ -136,7 +135,9 @@ until the job was told which spare holds it.
      - +97.6
      - +40.4
 
-The figures are sign-off's slack check on the trial layout. The router left no
+The figures are sign-off's slack check on the trial layout. The project's own
+equivalence job (``make trial-equiv``) also proved the changed netlist equal to
+the patched RTL. The router left no
 antenna fault. The trial's own bench, gate simulation, rtl, structure, crossings,
 clocks, DRC and LVS were not run. The spare check with the change file passes on
 the trial layout, and fails when one used pin is left out of the file:
@@ -171,12 +172,12 @@ a8d6cd31...) and ended:
    figures: ... synth_cells=46424 ... cell_area_um2=9184.5 ... power_mw=54.397 period_ns=1 setup_slack_ns=0.099647 hold_slack_ns=0.006138 ...
    SIGNOFF PASS fce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The project checks read:
+``make equiv-final`` proved the final netlist equivalent to the RTL with
+``scan_en`` held at 0. The other project checks read:
 
 .. code-block:: text
 
    frame-check: PASS build/layout/final.def has the outline and pins of release 1.2
-   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0 ...
    gate-sim: PASS build/layout/final.v, clk 1.0 ns, bench PASS, stop latency 5 cycles, limit 6, ...
    scan-sim: PASS build/layout/final.v, 16 chains, 11887 flops, 871 shift cycles, 2065 bits compared, 0 mismatches
    xprop-sim: PASS build/layout/final.v with clk at 1.0 ns, 382 core and 47 register samples, 0 errors
