@@ -261,6 +261,24 @@ drawn 1 um larger than they are) and its drop map at TT, red at 3% of the supply
 .. image:: ../doc/images/ir_map_2_1.png
    :width: 480
 
+Release run
+-----------
+
+``signoff run signoff/fce.toml --release -j 8`` then ran in the same clone at
+commit 4404779, which adds only the recorded figures, on the same build:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1993 s
+           93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+           90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release the mutants count the main bench alone, which catches 28 of 30, as
+in release 2.0. Every figure equals the recording run's.
+
 Not checked
 -----------
 

@@ -374,5 +374,16 @@ standard-cell area at that stage.
      - 2.3% / 2.4%
      - 9,185 (cells alone)
      - 16_release_2_1
+   * - Release run of 2.1, --release, SIGNOFF PASS
+     - 4404779
+     - sign-off
+     - +99.6
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 2.3% / 2.4%
+     - 9,185 (cells alone)
+     - 16_release_2_1
 
 ``signoff.csv`` is written by the sign-off command's ``--record``.

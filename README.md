@@ -78,7 +78,10 @@ timed on their typical-only views with a 10% derate.
 Release 2.1 is the layout of commit f5275c5. `make signoff` from a clean clone of
 that commit ended SIGNOFF PASS with every project check passing, and commit
 4404779 adds only the figures that run recorded, so its build inputs are those of
-f5275c5.
+f5275c5. `signoff run signoff/fce.toml --release` then ran in the same clone at
+4404779 on that build and ended **SIGNOFF PASS** with 29 checks passing, the
+recorded figures compared too; every figure is the same in both runs. Laager-FCE
+2.1 is commit 4404779. Nothing is open, and the release lists no open item.
 
 Release 2.1 is release 2.0's RTL, constraints, outline, pins and limits, laid
 out again with spare cells. What changed against release 2.0:
