@@ -225,7 +225,7 @@ A burst that is accepted at edge 0 gives these results:
 
 A failing burst raises a stop request when ``STOP_MASK`` has the bit of one of its
 codewords' classes set, or its link parity bit set while the burst failed link
-parity. Every lane's request counts, so the count can grow by up to ``LANES`` at
+parity, and its lane's exclusion bit ``STOP_MASK[8+n]`` is 0. Every lane's request counts, so the count can grow by up to ``LANES`` at
 one edge. ``fail_stop`` rises at edge 5 of the burst whose request brings the count
 to ``STOP_LIMIT`` or past it, where a limit of 0 acts as 1. It then stays at 1 until
 it is cleared through ``STOP_STATUS`` or by the core reset. With the limit at its
@@ -235,6 +235,13 @@ A ``STOP_STATUS`` clear sets the count to 0, also from saturation. A stop reques
 the edge at which a clear takes effect wins, so no stop is lost: it counts into the
 new count from 0, sets its lane's bit in ``STOP_STATUS``, and raises ``fail_stop`` if
 the new count reaches the limit. The count saturates at 65,535.
+
+A lane whose exclusion bit is set raises no stop request. Its failing bursts are
+still shown at ``fail_valid``, ``fail_class`` and ``fail_link``, added to its bank
+counters and appended to its log exactly as before, but they add nothing to
+``STOP_COUNT``, set no lane bit of ``STOP_STATUS`` and never raise ``fail_stop``.
+The requests of the other lanes count as before. A stack with one weak
+pseudo-channel can so be tested on the other three without disabling the lane.
 
 Bank counters
 -------------
@@ -345,7 +352,8 @@ Control and status, region 0
      - RW
      - 0
      - [0] correctable, [1] detected uncorrectable, [2] miscorrected,
-       [3] undetected, [4] link parity
+       [3] undetected, [4] link parity; [L+7:8] exclusion of each lane from the
+       stop count
    * - 0x0002
      - ``STOP_STATUS``
      - RW1C
@@ -414,6 +422,19 @@ past the limit. A raised ``fail_stop`` stays at 1 when the limit is raised above
 count. A block of release 1.0 or 1.1 has no register at this address: a read
 there returns 0 and sets ``ERROR[2]``, where this block returns 1 after a core
 reset.
+
+``STOP_MASK``: a write takes effect at the core edge at which its acknowledge is
+set, for the class bits and the exclusion bits alike, and every bit reads back
+what was last written. Each burst is judged by the mask that holds before its own
+edge 4: a write that takes effect at a burst's edge 4 or later applies to the
+next bursts, and one that takes effect before it applies to that burst. A burst
+whose request was raised before its lane was excluded is counted, and one whose
+edge 4 comes after the exclusion is not. The write never changes ``fail_stop``,
+``STOP_COUNT`` or ``STOP_STATUS``, so a count or a raised ``fail_stop`` that an
+excluded lane caused before the write stays until a ``STOP_STATUS`` clear. The
+exclusion bits may be written whether the lane is enabled or not, and a disabled
+lane keeps its bit. A block of release 2.1 or earlier has no exclusion bits: it
+ignores bits 11:8 on a write and reads them as 0.
 
 ``STOP_COUNT``: a read returns the value that the count took at the second core
 edge before the edge at which the read takes effect. Since the host cannot see that edge, a read
@@ -541,6 +562,22 @@ Requests that meet
      - Each burst is judged by the mask that holds before its own edge 4, so a write
        that takes effect at that edge applies from the next burst. The count keeps
        what it holds.
+   * - Exclusion bit set against a request of that lane at the same edge 4
+     - The request is raised, since the old mask holds before that edge. It counts
+       at edge 5, sets its lane's bit and may raise ``fail_stop``.
+   * - Exclusion bit cleared against a failing burst of that lane at the same edge 4
+     - The burst raises no request. The next burst of the lane is judged by the new
+       mask.
+   * - ``STOP_STATUS`` clear while a lane is excluded
+     - The clear acts as usual. The excluded lane adds nothing to the new count and
+       sets no bit, and a request of another lane at the clear's edge wins as
+       above.
+   * - ``STOP_LIMIT`` write while a lane is excluded
+     - Acts as usual. Only the requests of the lanes that are not excluded are
+       compared with the old or the new limit.
+   * - Lane disabled while excluded, or excluded while disabled
+     - Both are allowed and independent. The bursts that a disabled lane finishes
+       are judged by the mask that holds before each one's edge 4.
    * - Register access against the map walk or a counter clear
      - No access starts while any walk or clear is in progress.
 
@@ -560,7 +597,8 @@ edge after it is sampled high. During that time:
 * ``fail_valid``, ``fail_class``, ``fail_link`` and ``fail_stop`` are 0, and ``rd_valid``
   is ignored.
 * Bursts in every lane's pipeline are discarded. They update no counter and no log.
-* ``LANE_ENABLE``, ``STOP_MASK``, ``STOP_STATUS``, ``STOP_COUNT`` and ``ERROR`` are 0,
+* ``LANE_ENABLE``, ``STOP_MASK`` (its exclusion bits too), ``STOP_STATUS``,
+  ``STOP_COUNT`` and ``ERROR`` are 0,
   ``STOP_LIMIT`` is 1, the matrix is not complete and every column map is empty.
   The matrix copies keep their contents.
 * Every log is emptied and its dropped count set to 0.
@@ -590,8 +628,9 @@ While ``reg_rst_n`` is low, and until the reset has reached the core side:
   outcome, except a ``STOP_STATUS`` or ``ERROR`` clear, which also clears a bit or
   the stop requests counted in between.
 * The core logic, the matrix, the counters and the logs are not touched, and
-  bursts are compared as before. ``STOP_LIMIT`` and ``STOP_COUNT`` keep their values,
-  and the count goes on counting.
+  bursts are compared as before. ``STOP_MASK`` with its exclusion bits,
+  ``STOP_LIMIT`` and ``STOP_COUNT`` keep their values, and the count goes on
+  counting.
 
 After the reset, the register side forwards no request until the core's
 acknowledge has fallen, and the core starts no access until it has seen the
