@@ -99,6 +99,7 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/trial.mk
+include flow/metal.mk
 
 # A disabled lane's pipeline registers must hold under traffic. The check looks
 # inside the design, which sign-off's bench runs may not, so it runs on its own.

@@ -37,6 +37,7 @@ proc find_iterm {reference} {
 set held {}
 set touched {}
 set new_nets {}
+set removed {}
 set started [clock seconds]
 global_route -start_incremental
 foreach change $changes {
@@ -71,6 +72,7 @@ dict for {name net} $touched {
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         odb::dbNet_destroy $net
         dict unset touched $name
+        lappend removed $name
     }
 }
 dict for {name net} $touched {
@@ -91,13 +93,11 @@ dict for {name inst} $held {
 }
 puts "metal_eco: routed in [expr {[clock seconds] - $started}] s"
 
-# database, layout and netlist
-write_db $layout_dir/final.odb
-write_def $layout_dir/final.def
-write_verilog -remove_cells [concat $::FILLERS $::TAPCELL] $layout_dir/final.v
-
 # Wires of nets that the change did not touch are compared with the start
-# DEF, because the router may move a neighbour to make way.
+# DEF, because the router may move a neighbour to make way. A moved neighbour
+# is a change the metal-only release did not ask for, so the stage stops there
+# and writes no database.
+write_def $layout_dir/metal_eco.def
 proc net_wiring {def_file} {
     set in [open $def_file]
     set text [read $in]
@@ -115,7 +115,7 @@ proc net_wiring {def_file} {
 }
 
 set before [net_wiring $start_dir/final.def]
-set after [net_wiring $layout_dir/final.def]
+set after [net_wiring $layout_dir/metal_eco.def]
 set moved {}
 dict for {name shapes} $after {
     if {[dict exists $touched $name]} continue
@@ -123,10 +123,24 @@ dict for {name shapes} $after {
         lappend moved $name
     }
 }
+dict for {name shapes} $before {
+    if {![dict exists $touched $name] && $name ni $removed && ![dict exists $after $name]} {
+        lappend moved $name
+    }
+}
 set out [open $layout_dir/metal_eco_moved_nets.txt w]
 puts $out [join $moved "\n"]
 close $out
 puts "metal_eco: [dict size $touched] nets rerouted, [llength $moved] other nets with changed wiring"
+if {[llength $moved] > 0} {
+    puts "metal_eco: FAIL the router changed the wiring of [llength $moved] nets that the change does not name, listed in $layout_dir/metal_eco_moved_nets.txt"
+    exit 1
+}
+
+# database, layout and netlist
+file rename -force $layout_dir/metal_eco.def $layout_dir/final.def
+write_db $layout_dir/final.odb
+write_verilog -remove_cells [concat $::FILLERS $::TAPCELL] $layout_dir/final.v
 
 # ASAP7 has one set of extraction rules, so both corners get the same SPEF
 define_process_corner -ext_model_index 0 X

@@ -39,8 +39,33 @@ foreach line [split [read $in] \n] {
 }
 close $in
 
+# spares that a metal-only change uses, and the registers they now hold
+set change_file [expr {[info exists ::env(SPARE_CHANGE)] ? $::env(SPARE_CHANGE) : ""}]
+set used {}
+set register_of {}
+if {$change_file ne ""} {
+    set in [open $change_file]
+    foreach line [split [read $in] \n] {
+        if {[regexp {^connect (\S+)/\S+ \S+} $line -> name] && [dict exists $group_of $name]} {
+            dict set used $name 1
+        }
+    }
+    close $in
+    set in [open $::env(SPARE_REGISTERS)]
+    foreach line [split [read $in] \n] {
+        if {[llength $line] == 2} {
+            dict set register_of [lindex $line 1] [lindex $line 0]
+        }
+    }
+    close $in
+}
+
 set out [open $out_file w]
-puts $out "instance,cell,group,class,x_um,y_um,orientation,clock,chain,position"
+set header "instance,cell,group,class,x_um,y_um,orientation,clock,chain,position"
+if {$change_file ne ""} {
+    append header ",used,register"
+}
+puts $out $header
 set count 0
 foreach name [lsort [dict keys $group_of]] {
     set inst [$block findInst $name]
@@ -61,9 +86,20 @@ foreach name [lsort [dict keys $group_of]] {
     } else {
         set clock ""
     }
-    puts $out [format "%s,%s,%s,%s,%.3f,%.3f,%s,%s,%s,%s" $name [[$inst getMaster] getName] $group $class \
+    set row [format "%s,%s,%s,%s,%.3f,%.3f,%s,%s,%s,%s" $name [[$inst getMaster] getName] $group $class \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] $clock $chain $position]
+    if {$change_file ne ""} {
+        set register [expr {[dict exists $register_of $name] ? [dict get $register_of $name] : ""}]
+        if {[dict exists $used $name] && [string match *_sdff $name]} {
+            # a used flip-flop is listed with the clock net that it now has
+            set row [format "%s,%s,%s,%s,%.3f,%.3f,%s,%s,%s,%s" $name [[$inst getMaster] getName] $group $class \
+                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] \
+                [[[$inst findITerm CLK] getNet] getName] $chain $position]
+        }
+        append row [expr {[dict exists $used $name] ? ",yes,$register" : ",,"}]
+    }
+    puts $out $row
     incr count
 }
 close $out
-puts "spare_list: $count spare cells listed in [file tail $out_file]"
+puts "spare_list: $count spare cells listed in [file tail $out_file], [dict size $used] of them used"
