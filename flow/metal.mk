@@ -11,7 +11,7 @@ METAL_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(f for f in jso
 METAL_START_FILES := final.odb final.def final.v final_SS.spef final_FF.spef final.gds spares.txt scan_chains_cts.txt
 METAL_PATCHES := $(METAL_ECO)/rtl.patch $(METAL_ECO)/model.patch $(METAL_ECO)/tb.patch
 
-.PHONY: metal-copy metal-start metal-synth metal-layout metal-gds metal-equiv metal-handoff
+.PHONY: metal-copy metal-start metal-synth metal-layout metal-gds metal-equiv metal-handoff metal-image
 
 # RTL, model and bench as released, with the change patched in
 $(METAL_DIR)/copy.sha256: FORCE
@@ -139,3 +139,12 @@ metal-handoff: $(METAL_LAYOUT)/spares.txt $(METAL_HANDOFF_DIR)/$(TOP)_capture_ch
 	cd $(METAL_HANDOFF_DIR) && { grep -v -e '_capture_changes.csv$$' -e '_masks.txt$$' MANIFEST; \
 		sha256sum $(TOP)_capture_changes.csv $(TOP)_masks.txt; } > MANIFEST.new && mv MANIFEST.new MANIFEST
 	cat $(METAL_HANDOFF_DIR)/MANIFEST
+
+# picture of the used spares and the rerouted nets over the changed layout
+metal-image: $(METAL_LAYOUT)/final.def
+	LAYOUT_DIR=$(METAL_LAYOUT) openroad -no_splash -threads 4 \
+		-exit flow/spares_image.tcl > $(METAL_LAYOUT)/spares_image.log 2>&1 || { tail -n 20 $(METAL_LAYOUT)/spares_image.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(or $(PYTHON_EXE),python3) scripts/spares_image.py $(METAL_LAYOUT)/spares_boxes.txt \
+		$(METAL_LAYOUT)/metal_change.png $(METAL_ECO)/change.txt $(METAL_LAYOUT)/final.def \
+		>> $(METAL_LAYOUT)/spares_image.log 2>&1 || { tail -n 20 $(METAL_LAYOUT)/spares_image.log; exit 1; }
+	grep '^spares_image:' $(METAL_LAYOUT)/spares_image.log

@@ -75,6 +75,31 @@ dict for {name net} $touched {
         lappend removed $name
     }
 }
+# Every touched net must keep one driver and a load, so that a misspelled net
+# name in the change cannot leave a pin floating.
+set floating {}
+dict for {name net} $touched {
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        switch [[$iterm getMTerm] getIoType] {
+            OUTPUT {incr drivers}
+            INPUT {incr loads}
+            default {incr drivers; incr loads}
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {incr drivers} else {incr loads}
+    }
+    if {$drivers != 1 || $loads == 0} {
+        lappend floating "$name ($drivers drivers, $loads loads)"
+    }
+}
+if {[llength $floating] > 0} {
+    puts "metal_eco: FAIL nets without one driver and a load: [join $floating {, }]"
+    exit 1
+}
+
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -173,7 +198,40 @@ foreach scene [sta::scenes] {
     append details "scene $scene\n$paths\n"
 }
 puts $summary
+
+# The rerouted clock nets change the clock arrival of every register on them,
+# so paths from and to those registers are reported too.
+set clocked {}
+dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            dict set clocked [[$iterm getInst] getName] 1
+        }
+    }
+}
+set registers [get_cells [dict keys $clocked]]
+set clock_summary [format "%-10s %12s %12s\n" scene setup_slack hold_slack]
+foreach scene [sta::scenes] {
+    set scene [$scene name]
+    set worst {}
+    foreach delay {max min} {
+        set slack {}
+        foreach direction {-from -to} {
+            set paths [find_timing_paths $direction $registers -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1]
+            if {[llength $paths]} {
+                lappend slack [get_property [lindex $paths 0] slack]
+            }
+        }
+        lappend worst [expr {[llength $slack] ? [format %.1f [tcl::mathfunc::min {*}$slack]] : "none"}]
+    }
+    append clock_summary [format "%-10s %12s %12s\n" $scene {*}$worst]
+}
+puts "metal_eco: [dict size $clocked] registers on rerouted clock nets"
+puts $clock_summary
+
 set out [open $layout_dir/metal_eco_timing.rpt w]
 puts $out "nets [join [dict keys $touched]]\n"
+puts $out "registers on rerouted clock nets [join [dict keys $clocked]]\n"
+puts $out "paths from and to the registers on rerouted clock nets\n$clock_summary"
 puts $out $summary$details
 close $out

@@ -31,7 +31,11 @@ foreach inst [$block getInsts] {
         set kind cell
     }
     set box [$inst getBBox]
-    puts $out [format "%s %.3f %.3f %.3f %.3f" $kind {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]]
+    set line [format "%s %.3f %.3f %.3f %.3f" $kind {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]]
+    if {[string match spare_* $name]} {
+        append line " $name"
+    }
+    puts $out $line
 }
 close $out
 if {$spares == 0} {
