@@ -60,6 +60,12 @@ connect spare_g08_lane2_counters_nor2x1/B net1390            # core reset
 connect spare_g08_lane2_counters_nor2x1/Y stop_exclude_2_next
 connect spare_g08_lane2_counters_sdff/D stop_exclude_2_next
 
+# The gate's later clock leaves this flip-flop's scan input 4 ps of hold at FF,
+# so the scan path takes the group's buffer.
+connect spare_g08_lane2_counters_bufx4/A _005255_          # previous stage of chain 11
+connect spare_g08_lane2_counters_bufx4/Y spare_g08_scan_in
+connect spare_g08_lane2_counters_sdff/SI spare_g08_scan_in
+
 # read-back in bit 10 of the STOP_MASK word
 connect spare_g08_lane2_counters_oai22x1/A1 _014142_           # u_regs.kind_result[10], before its INV
 connect spare_g08_lane2_counters_oai22x1/A2 spare_g08_lane2_counters_tie_low           # off its tie-high
@@ -84,6 +90,11 @@ connect spare_g66_lane2_counters_nor2x1/A _000681_           # write_data_q[11],
 connect spare_g66_lane2_counters_nor2x1/B net1390            # core reset
 connect spare_g66_lane2_counters_nor2x1/Y stop_exclude_3_next
 connect spare_g66_lane2_counters_sdff/D stop_exclude_3_next
+
+# scan input through the group's buffer, as for bit 10
+connect spare_g66_lane2_counters_bufx4/A _005246_          # previous stage of chain 11
+connect spare_g66_lane2_counters_bufx4/Y spare_g66_scan_in
+connect spare_g66_lane2_counters_sdff/SI spare_g66_scan_in
 
 # read-back in bit 11 of the STOP_MASK word
 connect spare_g66_lane2_counters_oai22x1/A1 _014152_           # u_regs.kind_result[11], before its NAND2
