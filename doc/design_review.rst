@@ -12,7 +12,10 @@ plan, the cases LR-1 to LR-11. A review of the 1.0 GHz speed grade of release
 2.0, given the requirements, the specification and the plan's section on the
 speed grade, added the cases GR-1 to GR-7. A review of the spare cells of
 release 2.1, given the requirements, the specification and the plan's section on
-the spares, added the cases SP-1 to SP-10. The runs named for LR-1 to LR-11 are
+the spares, added the cases SP-1 to SP-10. A review of the plan of release 2.2
+added the cases MR-1 to MR-3, and a review of the lane stop exclusion as built
+on the spares, given the requirements, the specification with its change and the
+plan's sections on the metal-only change, the cases ME-1 to ME-10. The runs named for LR-1 to LR-11 are
 those of release 1.2 (commit 771f9d2), whose ECO targets are retired from the
 mainline. Each fix below is in the specification or the plan, and
 each case has the test or run that covers it. Runs are named as the testbench's
@@ -548,3 +551,109 @@ each case has the test or run that covers it. Runs are named as the testbench's
      - The check fails on a spare more than 2.5 um from its group's centre and
        reports the farthest distance of a cell from a spare flip-flop.
      - ``make spare-check``
+   * - MR-1
+     - In 2.1 a spare flip-flop's D is tied and it captures 0. In 2.2 its QN also
+       gates ``request[l]`` and ``result[8+l]``, so a 2.1 pattern that loads a 1 into
+       the spare and a requesting burst into lane l's S3 expects ``request[l]`` to
+       capture 1, and a good 2.2 part captures 0.
+     - high
+     - The hand-off gives the 2.2 netlist and chain list for new patterns and lists
+       the new registers' chain positions and the registers whose capture changed.
+     - ``make scan-sim`` on the 2.2 netlist; ``fce_top_capture_changes.csv`` in the
+       2.2 hand-off
+   * - MR-2
+     - The two ``reg_clk`` groups at the register port and the lane-gated groups
+       cannot hold a mask bit, and a bit from a far group adds 20 to 40 um of wire
+       to the request and read-back paths.
+     - medium
+     - The ``clk`` groups near each request and result register are read from the
+       2.1 record before the clock is chosen, with a gate budget per clock option.
+     - ``scripts/spare_reach.py``; ``make spare-check`` with the change file;
+       ``scripts/changed_paths.tcl`` at SS and FF on both layouts
+   * - MR-3
+     - Sign-off's ``base_layers`` keeps cells, places and fill but not M1 wires, and
+       a new V1 on an 18 nm pin bar adds M1 enclosure, so M1 could change while
+       ``frozen`` passes. A list of shapes would name M1 for every new via.
+     - medium
+     - ``make mask-check`` XORs the merged flat shapes of each layer of the 2.2 and
+       2.1 GDS and fails on a change at or below M1. The stage fails on a changed
+       neighbour net.
+     - ``make mask-check`` in ``make signoff``, seen failing on a copy with one M1
+       box added
+   * - ME-1
+     - Moving a spare's CLK reroutes whole the ``clk`` leaf net that it leaves and
+       the gate's output net, so every register on those nets gets a new clock
+       arrival, which the stage's report through the changed nets does not show.
+     - high
+     - The stage also reports the paths from and to every register on a rerouted
+       clock net (75 registers), and the clock report covers every sink. Sign-off
+       times every path in both modes at SS and FF.
+     - the stage's report; ``make clock-report`` on the 2.2 layout; sign-off
+       ``slack``
+   * - ME-2
+     - If bit 8's flip-flop missed hold on both D and SI, the change file holds only
+       connections and its group has given both inverters to the change.
+     - medium
+     - Hold of the four spare flip-flops' D and SI is reported at FF and SS before
+       release. Sign-off read 4.3 ps on g08's SI at FF, so g08 and g66 put their
+       BUFx4 into the scan input. Each group keeps a NAND2x1 and a NOR2x2 as an
+       inverter pair (g61 a NOR2x2 and an AOI22), and g18 and g61 their buffer.
+     - ``scripts/changed_paths.tcl`` and the stage's report; sign-off ``slack``
+   * - ME-3
+     - The plan counted g66 within 20 um of both registers of every lane and bit 8's
+       request detour as 24 um, where it runs out to g18 and back.
+     - medium
+     - The plan gives the reach per lane and the detour as about 48 um, with the
+       request path's slack before and after.
+     - ``scripts/spare_reach.py``; ``scripts/changed_paths.tcl`` on both layouts
+   * - ME-4
+     - The mask compare's start is rebuilt from the installed kit, so a kit change
+       of a cell's M1 or lower layers would be in both files and pass.
+     - medium
+     - The start's base layers are also held to digests of the merged shapes
+       recorded from the released 2.1 GDS, and an unknown layer fails.
+     - ``make mask-check``
+   * - ME-5
+     - A spare flip-flop on a lane's gated clock misses an exclusion written while
+       the lane is disabled, and the RTL bench cannot see it.
+     - medium
+     - Equivalence is run on a copy with bit 9's CLK on lane 1's gate, and must not
+       pass. The bench writes exclusion bits while a lane is disabled, and sign-off
+       runs it on the 2.2 netlist.
+     - the equivalence run on that copy ended undecided (exit 2); ``stop_exclusion``
+       in sign-off ``gatesim``
+   * - ME-6
+     - In a pattern with a second capture pulse, ``STOP_COUNT``, the lane bits of
+       ``STOP_STATUS`` and ``fail_stop`` load from the changed ``request[l]``, and
+       they are not on the list.
+     - low
+     - The integration notes say that every pattern of the block is generated again
+       on the 2.2 netlist, and the list names the first registers behind the change.
+     - integration notes, release 2.2
+   * - ME-7
+     - A misspelled net name makes two single-pin nets and leaves ``request[l]/D``
+       floating, which only equivalence would find.
+     - low
+     - The stage fails on a touched net without exactly one driver and a load.
+     - the stage on a copy of the change with ``request_2_next`` misspelled failed
+   * - ME-8
+     - With the active-low copy of the core reset on the NOR2, the next state is the
+       write data only during reset.
+     - low
+     - The plan names the net: ``control_reset`` through ``rebuffer1390``, active
+       high, the register whose active-low copy resets ``stop_mask``.
+     - ``make metal-equiv``; ``stop_exclusion`` in sign-off ``gatesim``
+   * - ME-9
+     - A moved neighbour wire is only listed, and the router may reach a pin on M1.
+     - low
+     - The stage stops, without a database, on any changed neighbour net. Signals are
+       routed on M2 to M7, and the mask check fails on any M1 change.
+     - the stage on a copy with bit 9 on lane 1's gate moved ``net3179`` and failed;
+       ``make mask-check``
+   * - ME-10
+     - The stage's antenna check passes whatever the wiring, since the kit has no
+       antenna rules.
+     - low
+     - None possible here. The run record and the integration notes say that the
+       antennas of the reconnected pins are not judged.
+     - not covered

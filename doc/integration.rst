@@ -5,7 +5,9 @@ Laager-FCE is delivered as a hard block, ``fce_top``, placed eight times on the
 chip. Release 2.0 is the 1.0 GHz speed grade, for HBM3E at 8.0 Gb/s per pin, and
 takes the slot of release 1.2 unchanged: the same outline, pins, pin order, pin
 layers and M9 supply pins. Release 2.1 is release 2.0 laid out again with spare
-cells (see Spare cells), with the same function, outline and pins. It is a 2:1 rectangle of 210.384 x 105.030 um with its long edges north and
+cells (see Spare cells), with the same function, outline and pins. Release 2.2
+adds the lane stop exclusion bits of ``STOP_MASK`` as a metal-only change of
+release 2.1 (see Release 2.2). It is a 2:1 rectangle of 210.384 x 105.030 um with its long edges north and
 south, routed on M1 to M7, with its power grid on M8 and M9. It is meant to abut the
 PHY to its south and the pattern generator to its north without rotation. What is
 seen at the ports and through the registers is specified in the interface
@@ -547,3 +549,39 @@ cell's own wiring is on M1 and the block's signals are routed on M2 to M7. It
 keeps the outline, the pins and every cell in its place, so the chip needs the
 block's new GDS, netlist, SPEF, timing models and chain list, and its own
 masks of the same metal and via layers.
+
+Release 2.2
+-----------
+
+Release 2.2 adds bits [L+7:8] to ``STOP_MASK``, one per lane, which keep the lane's
+fails out of ``STOP_COUNT``, ``STOP_STATUS`` and ``fail_stop`` while its flags,
+counters and log go on (Laager-FCE interface, Register map). A block of release
+2.1 or earlier ignores these bits on a write and reads them as 0, so software
+that writes 0 to them runs on every release. The change was made in the metal and
+via layers alone, on spare cells of release 2.1, so the outline, pins, abstract,
+cells and their places are those of release 2.1.
+
+Four spare flip-flops hold the new bits, clocked like bits [4:0] by the
+``STOP_MASK`` clock gate, and 21 spare gates build their next state, read-back and
+the gating of each lane's stop request. Two more spare buffers sit in the scan
+inputs of two of the flip-flops, for hold. ``fce_top_spares.csv`` of the 2.2 hand-off
+marks the used spares and names the register that each used flip-flop holds.
+
+The chip needs the block's 2.2 GDS, netlist, SPEF, timing models and SDC. Only
+metal and via masks change, and ``fce_top_masks.txt`` lists them: V1 to V6 and M2
+to M7. Every layer at or below M1 is unchanged, and M8, M9, V7 and V8 are too.
+The abstract ``fce_top.lef`` is byte for byte that of release 2.1.
+
+The chains, their order and their lengths are those of release 2.1, and shift
+is unchanged. The four flip-flops that hold the new bits now feed the request
+registers of ``u_stop`` and bits 11:8 of the register block's result register, so
+the capture of those registers changed, and a pattern with a second capture pulse
+carries the change on into ``STOP_COUNT``, ``STOP_STATUS`` and ``fail_stop``. Every
+scan pattern of the block must therefore be generated again on the 2.2 netlist,
+and the 2.1 patterns must not be reused. ``fce_top_capture_changes.csv`` gives the
+chain and position of each new bit and the registers whose capture logic changed.
+
+The antenna ratios of the reconnected gate inputs were not judged, because the
+kit carries no antenna rules. The chip's antenna check must cover the block's new
+wiring.
+

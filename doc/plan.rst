@@ -887,6 +887,178 @@ More groups than the first estimate of about 50 are needed on this outline,
 because the core is only 103 um tall against a reach of 18 um, so the cover loses
 much of each diamond at the edges and round the memory columns.
 
+Lane stop exclusion, release 2.2
+--------------------------------
+
+A stack with one weak pseudo-channel raises ``fail_stop`` on every burst of that
+channel, and before release 2.2 the only way to go on testing the other three was
+to disable the lane, which also stops its compare, counters and log. Release 2.2
+adds one exclusion bit per lane to ``STOP_MASK``, bits [L+7:8], as the interface
+specification gives it. An excluded lane raises no stop request and is otherwise
+compared, counted and logged as before.
+
+The change is made as a change found after tape-out of release 2.1 would be
+made: in metal and via alone, on the spare cells of the 2.1 layout, with every
+cell where it was. ``rtl/``, ``tb/``, the limits, the constraints and the layout
+scripts stay those of release 2.1, so make rebuilds the 2.1 routed database with
+its recorded DEF digest. The RTL, model and testbench changes are patches in
+``eco/stop_exclusion`` that make applies to copies in ``build/metal``, and the
+wiring change is the change file of the metal-only stage.
+
+RTL
+~~~
+
+The exclusion bits ``stop_exclude`` sit in ``u_regs`` beside ``stop_mask``, on the
+same clock gate and with the same next state: the write data while the gate is
+open for a write, 0 in the core reset. The register-port reset does not reach
+them. Each bit gates the D input of its lane's request register in ``u_stop``, so a
+burst is judged by the mask that holds before its edge 4, and the read-back joins
+the ``STOP_MASK`` word of the result register. The request register stays at S4
+and ``fail_stop`` at S5, so the stop latency stays at five edges.
+
+Cells
+~~~~~
+
+A group holds one flip-flop, so the four bits take four groups. Their flip-flops
+must be on ``clk``: one on a lane's gated clock would miss a write while its lane
+is disabled, and one on ``reg_clk`` is in the wrong domain. Each bit is built in
+its own group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Inputs
+   * - Next state
+     - NOR2x1
+     - ``write_data_q[8+l]`` inverted (its flip-flop's QN), and the active-high core
+       reset ``control_reset`` through its inverter ``rebuffer1390``, the register
+       whose active-low copy resets ``stop_mask``
+   * - Register
+     - SDFHx1, its CLK moved to the ``STOP_MASK`` clock gate
+     - the NOR2
+   * - Read-back into ``kind_result[8+l]``
+     - OAI22x1 and INVx2 in series into the input of the bit's released driver,
+       an inverter (bits 8 and 10) or a NAND2 (bits 9 and 11)
+     - that input as released, the decode of ``STOP_MASK`` and QN
+   * - Request
+     - NAND2x2 and INVx4, ahead of the D pin of ``request[l]``
+     - the released next request and QN
+
+The OAI22 gives the driver's input ANDed with the inverse of (decode and
+exclusion bit), so the released inverting driver puts out the released bit ORed
+with the exclusion bit while ``STOP_MASK`` is read. One NAND2x1 decodes the
+``STOP_MASK`` kind from two released decode nets for all four read-back gates, so
+the function takes 4 flip-flops and 21 gates. The OAI22's A2 pin moves from its
+group's tie-high to the tie-low. Every other pin of the four groups stays on its
+ties.
+
+The later clock of the gate's output cuts the hold margin of the new flip-flops'
+scan inputs, which come from registers on ``clk`` leaves. Sign-off read 4.3 ps at
+FF on the scan input of g08's flip-flop, so g08 and g66, whose scan inputs had the
+least margin, put their BUFx4 into the scan path, and the change uses 23 gates in
+all. Each used group keeps an XOR2, an AOI22 and a NOR2x2 free, and all but g61 a
+NAND2x1, so a further hold miss can be mended with g18's or g61's buffer, or with
+the NAND2 and NOR2 (the NOR2 and AOI22 in g61) as an inverter pair.
+
+``scripts/spare_reach.py`` lists, from the 2.1 DEF and spare record, the groups
+with a ``clk`` flip-flop near each request register and result bit. Groups g61 and
+g08 lie within the 20 um reach of both registers of every lane, and g66 of lanes
+0, 2 and 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - To ``request[l]``, um
+     - To ``result[8+l]``, um
+     - To the clock gate, um
+     - Bit
+   * - g61
+     - 9.5 to 10.7
+     - 5.3 to 7.5
+     - 18.5
+     - 9
+   * - g08
+     - 10.7 to 14.3
+     - 13.3 to 18.9
+     - 18.1
+     - 10
+   * - g66
+     - 14.7 to 18.3
+     - 17.3 to 22.9
+     - 22.1
+     - 11
+   * - g18
+     - 23.5 to 24.7
+     - 9.4 to 10.6
+     - 32.5
+     - 8
+
+No fourth group reaches both, so bit 8 is built in group g18 of the register
+block, 23.8 um from ``request[0]`` and 9.4 um from ``result[8]``. Its request gates
+sit there too, so the released next request runs out to g18 and back, about
+48 um of wire. The request path keeps more than 250 ps of setup slack at SS
+after it, against 369.5 ps as released. The other groups with a ``clk`` flip-flop
+lie 27 um or more from both registers.
+
+Clock of the new bits
+~~~~~~~~~~~~~~~~~~~~~
+
+The bits could be clocked by the ``STOP_MASK`` clock gate, as bits [4:0] are, or
+stay on their ``clk`` leaves with a load multiplexer built from spare gates. The
+gate's output costs no gate for the load, so the bits take 21 gates. The
+multiplexer needs the gate's enable, its inverse and an AOI22 with an inverter
+per bit, and so about 30 gates for the function, and it would put 6 to 8 of each group's 10 gates
+on one bit. The clock gate's output must run 18 to 33 um to the four flip-flops,
+which makes them the latest sinks of the tree and adds about 6 ps of skew at SS,
+against an 80 ps limit with 40 ps used. The later capture clock eats into the
+hold margin of their data and scan inputs, which still keep about 14 ps at FF. The
+four leaf nets that the flip-flops leave and the gate's output net are routed
+again whole, so every register on them gets a new clock arrival. The stage
+therefore reports the paths from and to those registers as well, and the clock
+report covers every sink. The gated clock was chosen for the fewer gates, the
+same structure as bits [4:0] and a skew and hold margin that hold without a hold
+cell.
+
+Scan
+~~~~
+
+A used spare flip-flop stays on its chain, in its place, so the chains and the
+shift do not change. Its QN now also gates a request register and a result bit, so
+patterns generated for release 2.1 no longer hold for the registers behind it. The
+hand-off lists the four chain positions that hold the new bits and the registers
+whose capture logic changed (the four request registers and ``result[11:8]``), and
+gives the 2.2 netlist and chain list for new patterns. The list names the first
+registers behind the change only. A pattern with a second capture pulse carries
+the change on into ``STOP_COUNT``, the lane bits of ``STOP_STATUS`` and ``fail_stop``,
+so every pattern of the block must be generated again, not only those of the
+listed registers. Shift simulation runs on the 2.2 netlist.
+
+Masks
+~~~~~
+
+Sign-off's frozen check with ``base_layers`` compares cells, their places and the
+fill, and not the wires of M1. A new via on an M1 pin also carries an M1
+enclosure. ``make mask-check`` therefore compares the merged shapes of every layer
+of the 2.2 GDS with the 2.1 GDS, flat, lists the layers that differ, which are the
+masks of the re-spin, and fails on a difference at or below M1. A via whose M1
+enclosure lies inside its pin changes no M1 shape.
+
+Sign-off
+~~~~~~~~
+
+``signoff/fce_metal.toml`` includes the locked limits of the metal-only
+configuration, which are the 1.0 GHz limits, and the bump file. Its frozen table
+keeps base layers, pins and outline against the 2.1 final DEF, its goals allow no
+cell to be added, removed, moved or resized, and equivalence, the RTL check and
+the testbench run on the patched copies. The equivalence job pairs each new
+register with its spare flip-flop by the list in ``eco/stop_exclusion``.
+``make signoff`` builds and signs off release 2.1, applies the change to the 2.1
+layout just built, after checking its digest, and signs off release 2.2 with its
+own project checks.
+
 RTL freeze
 ----------
 
