@@ -14,9 +14,12 @@ puts [format "changed_paths: %-42s %10s %10s" endpoint setup_ss hold_ff]
 foreach pattern $endpoints {
     foreach pin [get_pins $pattern] {
         set name [get_full_name $pin]
-        set setup [find_timing_paths -to $pin -path_delay max -scenes func_ss]
-        set hold [find_timing_paths -to $pin -path_delay min -scenes func_ff]
-        puts [format "changed_paths: %-42s %10.1f %10.1f" $name \
-            [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
+        set slacks {}
+        foreach {delay scene} {max func_ss min func_ff} {
+            set paths [find_timing_paths -to $pin -path_delay $delay -scenes $scene]
+            # a tied input has no path
+            lappend slacks [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+        }
+        puts [format "changed_paths: %-42s %10s %10s" $name {*}$slacks]
     }
 }
