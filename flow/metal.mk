@@ -147,4 +147,7 @@ metal-image: $(METAL_LAYOUT)/final.def
 	QT_QPA_PLATFORM=offscreen $(or $(PYTHON_EXE),python3) scripts/spares_image.py $(METAL_LAYOUT)/spares_boxes.txt \
 		$(METAL_LAYOUT)/metal_change.png $(METAL_ECO)/change.txt $(METAL_LAYOUT)/final.def \
 		>> $(METAL_LAYOUT)/spares_image.log 2>&1 || { tail -n 20 $(METAL_LAYOUT)/spares_image.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(or $(PYTHON_EXE),python3) scripts/spares_image.py $(METAL_LAYOUT)/spares_boxes.txt \
+		$(METAL_LAYOUT)/metal_change_zoom.png $(METAL_ECO)/change.txt $(METAL_LAYOUT)/final.def 110,5,160,55 \
+		>> $(METAL_LAYOUT)/spares_image.log 2>&1 || { tail -n 20 $(METAL_LAYOUT)/spares_image.log; exit 1; }
 	grep '^spares_image:' $(METAL_LAYOUT)/spares_image.log

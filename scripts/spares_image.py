@@ -11,6 +11,7 @@ image_file = sys.argv[2]
 # spares and draw the wires of the nets that the change names
 change_file = sys.argv[3] if len(sys.argv) > 3 else None
 def_file = sys.argv[4] if len(sys.argv) > 4 else None
+window = [float(value) for value in sys.argv[5].split(",")] if len(sys.argv) > 5 else None
 used = set()
 nets = set()
 if change_file:
@@ -89,9 +90,13 @@ for kind, (frame, fill, pattern) in styles.items():
     properties.dither_pattern = pattern
     view.insert_layer(view.end_layers(), properties)
 
-view.zoom_fit()
 view.max_hier()
-view.save_image(image_file, 1200, 620)
+if window:
+    view.zoom_box(db.DBox(*window))
+    view.save_image(image_file, 900, 900)
+else:
+    view.zoom_fit()
+    view.save_image(image_file, 1200, 620)
 print("spares_image: %d cells, %d spare gates and ties, %d spare flip-flops, %d used spares, %d wire segments, %s"
       % (counts.get("cell", 0), counts.get("spare", 0), counts.get("spare_flop", 0), counts.get("used", 0),
          counts.get("route", 0), image_file))
