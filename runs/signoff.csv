@@ -33,3 +33,20 @@ fce_eco,setup_slack_ns,0.088852
 fce_eco,synth_cells,46228
 fce_eco,timed_endpoints,60770
 fce_eco,wire_length_um,524378
+fce_metal,bench_compared_gbps,1024
+fce_metal,bench_stop_latency_cycles,5
+fce_metal,bench_traffic_end_ns,10384.4
+fce_metal,bench_traffic_start_ns,7336.4
+fce_metal,cell_area_um2,9184.54
+fce_metal,core_area_um2,21420
+fce_metal,die_area_um2,22096.6
+fce_metal,excepted_endpoints,176
+fce_metal,exceptions,13
+fce_metal,hold_slack_ns,0.00644
+fce_metal,max_delays_ns,1
+fce_metal,period_ns,1
+fce_metal,power_mw,54.3917
+fce_metal,setup_slack_ns,0.10039
+fce_metal,synth_cells,46446
+fce_metal,timed_endpoints,60997
+fce_metal,wire_length_um,524130
