@@ -620,8 +620,9 @@ each case has the test or run that covers it. Runs are named as the testbench's
      - Equivalence is run on a copy with bit 9's CLK on lane 1's gate, and must not
        pass. The bench writes exclusion bits while a lane is disabled, and sign-off
        runs it on the 2.2 netlist.
-     - the equivalence run on that copy ended undecided (exit 2); ``stop_exclusion``
-       in sign-off ``gatesim``
+     - the equivalence run on that copy ended undecided (exit 2); sign-off
+       ``equiv``, which proves each register's clock equal to the patched RTL's
+       synthesis; ``stop_exclusion`` in sign-off ``gatesim``
    * - ME-6
      - In a pattern with a second capture pulse, ``STOP_COUNT``, the lane bits of
        ``STOP_STATUS`` and ``fail_stop`` load from the changed ``request[l]``, and

@@ -581,6 +581,33 @@ scan pattern of the block must therefore be generated again on the 2.2 netlist,
 and the 2.1 patterns must not be reused. ``fce_top_capture_changes.csv`` gives the
 chain and position of each new bit and the registers whose capture logic changed.
 
+.. list-table:: Release 2.2 against 2.1 (run of commit c1489d7)
+   :header-rows: 1
+
+   * - Figure
+     - 2.1
+     - 2.2
+   * - Setup at SS, hold at FF, both modes
+     - +99.6 ps, +6.1 ps
+     - +100.4 ps, +6.4 ps
+   * - Clock insertion, latest sink, SS / TT / FF
+     - 249.1 / 185.2 / 149.4 ps
+     - 255.2 / 187.2 / 150.0 ps
+   * - Clock skew, SS / TT / FF
+     - 39.4 / 32.2 / 27.5 ps
+     - 45.4 / 34.2 / 28.1 ps
+   * - Power on the workload at TT
+     - 54.40 mW
+     - 54.39 mW
+   * - Static drop VDD / VSS
+     - 2.26% / 2.36%
+     - 2.26% / 2.36%
+
+The latest sink is now a new bit's flip-flop at the end of the gate's output
+wire, so the chip's view of the block's insertion grows by 6 ps at SS. The
+timing models and SDC of release 2.2 must replace those of release 2.1 in chip
+timing.
+
 The antenna ratios of the reconnected gate inputs were not judged, because the
 kit carries no antenna rules. The chip's antenna check must cover the block's new
 wiring.

@@ -1059,6 +1059,59 @@ register with its spare flip-flop by the list in ``eco/stop_exclusion``.
 layout just built, after checking its digest, and signs off release 2.2 with its
 own project checks.
 
+Budget
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.1
+     - 2.2 target
+     - 2.2 as released
+   * - Cells added, removed, moved, resized
+     -
+     - 0
+     - 0
+   * - Spares used
+     -
+     - 4 flip-flops from 4 groups, 21 to 30 gates
+     - 4 flip-flops from g18, g61, g08 and g66, 23 gates
+   * - Nets rerouted, other nets changed
+     -
+     - 40 to 60, 0
+     - 57, 0
+   * - Request path into ``u_stop.request`` at SS (flow)
+     - +323.9 to +418.9 ps
+     - about 30 ps less
+     - +261.1 to +370.4 ps, 49 to 107 ps less
+   * - Setup at SS, ``func``
+     - +99.6 ps
+     - at least +80 ps
+     - +100.4 ps
+   * - Hold at FF, both modes
+     - +6.1 ps
+     - at least 0, no hold cell
+     - +6.4 ps
+   * - Clock skew and insertion at SS
+     - 39.4 ps, 249.1 ps
+     - at most 80 ps, 350 ps
+     - 45.4 ps, 255.2 ps
+   * - Area, power on the workload at TT
+     - 9,184.5 um2, 54.40 mW
+     - area equal, power within 0.1 mW
+     - 9,184.5 um2, 54.39 mW
+   * - Masks changed
+     -
+     - above M1 only
+     - V1 to V6, M2 to M7
+
+The released figures are those of the run record *Release 2.2, lane stop
+exclusion as a metal-only change*. The request path lost more than the estimate,
+because the released next request runs out to the group and back, and the
+read-back costs the result bits about 100 ps, which sign-off's worst path does
+not see.
+
 RTL freeze
 ----------
 

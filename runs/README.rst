@@ -385,5 +385,49 @@ standard-cell area at that stage.
      - 2.3% / 2.4%
      - 9,185 (cells alone)
      - 16_release_2_1
+   * - 2.2 change with the OAI22 A2 pins on tie-high
+     - before 9e210b3
+     - metal-only stage; equivalence not equivalent
+     - +189.7 through the changed nets (flow)
+     - 0
+     - +14.0 (FF, flow)
+     - 0
+     -
+     -
+     - 9,185 (cells alone)
+     - 17_release_2_2
+   * - 2.2 change, 79 pins, sign-off of logic, timing, layout and decks
+     - 9e210b3
+     - sign-off, 22 checks, all passed
+     - +100.4
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 2.3% / 2.4%
+     - 9,185 (cells alone)
+     - 17_release_2_2
+   * - 2.2 change with buffered scan inputs, 85 pins
+     - 5175358
+     - metal-only stage, equivalence
+     - +92.3 (flow)
+     - 0
+     - +8.9 (FF, flow)
+     - 0
+     -
+     -
+     - 9,185 (cells alone)
+     - 17_release_2_2
+   * - Whole sign-offs of releases 2.1 and 2.2 from a clean clone, SIGNOFF PASS for both, every project check passed
+     - c1489d7
+     - sign-off of ``fce.toml`` and ``fce_metal.toml``
+     - +100.4 (2.1: +99.6)
+     - 0
+     - +6.4 (FF; 2.1: +6.1)
+     - 0
+     - 0 router, 0 deck
+     - 2.3% / 2.4%
+     - 9,185 (cells alone)
+     - 17_release_2_2
 
 ``signoff.csv`` is written by the sign-off command's ``--record``.

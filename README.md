@@ -9,40 +9,64 @@ requests. It is one flat block on ASAP7, with RVT and LVT cells only. Release 2.
 is the 1.0 GHz speed grade, for HBM3E at 8.0 Gb/s per pin, on the outline and pins
 of release 1.2. Release 2.1 is release 2.0 laid out again with spare cells, so
 that a fix found after tape-out can be made in the metal and via masks alone.
-Releases 1.0 to 1.2 ran at 900 MHz.
+Release 2.2 is the first such fix: one bit per lane in `STOP_MASK` that keeps a
+weak lane out of the stop count, built from spare cells of release 2.1 in metal
+and via alone. Releases 1.0 to 1.2 ran at 900 MHz.
 
-<img src="doc/images/layout_2_1.png" width="480" alt="Routed layout of release 2.1: four lane slices, the memory columns of lanes 0 and 1 and of lanes 2 and 3 back to back on their shared slice boundaries">
+<img src="doc/images/layout_2_1.png" width="480" alt="Routed layout of release 2.1, which release 2.2 keeps but for 57 rerouted nets: four lane slices, the memory columns of lanes 0 and 1 and of lanes 2 and 3 back to back on their shared slice boundaries">
 
 ## Targets and results
 
-Release 2.1 was built by `make signoff` from a clean clone of commit f5275c5,
-which rebuilt the layout from its sources, ran the whole sign-off of
-`signoff/fce.toml` and the project's own checks. The sign-off ended **SIGNOFF
-PASS** (28 checks pass), and all 15 project checks passed, `signoff: 16 passed, 0 failed` (run record
-[Release 2.1, spare cells](runs/16_release_2_1.rst), figures in
-[runs/signoff.csv](runs/signoff.csv)). The design is signed off at 1.0 GHz.
+Release 2.2 was built by `make signoff` from a clean clone of commit c1489d7. The
+run rebuilt the release 2.1 layout from its sources, found its final DEF to have
+the recorded digest, ran the whole sign-off of `signoff/fce.toml` (**SIGNOFF
+PASS**, 28 checks, the figures of release 2.1), applied the metal-only change of
+release 2.2 and ran the whole sign-off of `signoff/fce_metal.toml` (**SIGNOFF
+PASS**, 29 checks). All 27 project checks of both releases passed, `signoff: 29
+passed, 0 failed` with the two sign-offs (run record [Release 2.2, lane stop
+exclusion as a metal-only change](runs/17_release_2_2.rst), figures in
+[runs/signoff.csv](runs/signoff.csv)). Both releases are signed off at 1.0 GHz.
 Nothing is open, so [signoff/](signoff/) holds no pending list. Figures below are
-that run's unless the source says otherwise.
+that run's; the 2.1 column is the same run's sign-off of `signoff/fce.toml`, equal
+to release 2.1's own.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock setup, func, SS with 5% OCV | slack >= 0 at 1.0 ns | +99.6 ps (TT +239.1, FF +270.7) | sign-off slack |
-| Hold, func and shift, SS and FF, 8 ps uncertainty | slack >= 0 | +17.6 ps SS, +13.4 TT, +6.1 FF | sign-off slack |
-| Shift mode at 100 MHz | slack >= 0 | +4,594 ps setup at SS, hold as in the table below | sign-off slack |
-| SLVT instances | 0 | 0 in the final netlist, DEF and GDS | `make slvt`, `make handoff` |
-| Core clock insertion delay, registers, spare flip-flops and macro pins | <= 350 ps | 249.1 ps SS, 185.2 TT, 149.4 FF (latest sink) | `make clock-report` |
-| Core clock skew, registers, spare flip-flops and macro pins | <= 80 ps | 39.4 ps SS, 32.2 TT, 27.5 FF | `make clock-report` |
-| Compared data | >= 1,024.0 Gb/s | 1,024.0 Gb/s | bench `test=workload` |
-| Stop latency, input port register to `fail_stop` | <= 6 cycles | 5 cycles on the RTL and 5 on the final netlist at 1.0 ns | bench `test=workload`, `make gate-sim` |
-| Outline | 2:1 at 52%, fixed at RTL freeze | 210.384 x 105.030 um die (22,096.6 um2), DIEAREA and PINS equal to release 1.2's | sign-off goals, `make frame-check` |
-| Scan | 16 chains within 10% | 742 to 743 flip-flops, spares included, shift simulation passes on the final netlist | `check_floorplan`, `make scan-sim` |
-| Routing layers | M1 to M7 signals, M8 and M9 power | met | sign-off routing |
-| Router violations, DRC, LVS | 0 | 0 at sign-off (the router leaves 8 markers between abutting memory obstructions), 0 beyond stock, clean | sign-off routing, drc, lvs |
-| Static IR drop, TT | <= 3% per rail | 2.26% VDD (15.8 mV), 2.36% VSS (16.5 mV) | sign-off ir |
-| Mutants, coverage | 85%, 70%, 90% | 29 of 30 and 18 of 20; 99.6% of lines, 99.1% of branches | sign-off mutants, coverage |
-| Equivalence of the final netlist with the RTL | proved | equivalent | `make equiv-final`, sign-off equiv and rtl |
+| Target | Limit | 2.2 | 2.1 | Source |
+|---|---|---|---|---|
+| Core clock setup, func, SS with 5% OCV | slack >= 0 at 1.0 ns | +100.4 ps (TT +239.1, FF +271.0) | +99.6 ps | sign-off slack |
+| Hold, func and shift, SS and FF, 8 ps uncertainty | slack >= 0 | +17.6 ps SS, +13.5 TT, +6.4 FF | +17.6, +13.4, +6.1 | sign-off slack |
+| Shift mode at 100 MHz | slack >= 0 | +4,594 ps setup at SS | +4,594 ps | sign-off slack |
+| SLVT instances | 0 | 0 in the final netlist, DEF and GDS | 0 | `make slvt`, `make handoff` |
+| Core clock insertion delay, registers, spare flip-flops and macro pins | <= 350 ps | 255.2 ps SS, 187.2 TT, 150.0 FF (latest sink) | 249.1, 185.2, 149.4 | `make clock-report` |
+| Core clock skew, registers, spare flip-flops and macro pins | <= 80 ps | 45.4 ps SS, 34.2 TT, 28.1 FF | 39.4, 32.2, 27.5 | `make clock-report` |
+| Compared data | >= 1,024.0 Gb/s | 1,024.0 Gb/s | 1,024.0 | bench `test=workload` |
+| Stop latency, input port register to `fail_stop` | <= 6 cycles | 5 on the patched RTL and 5 on the 2.2 netlist at 1.0 ns | 5 and 5 | bench, `make gate-sim` |
+| Outline | 2:1 at 52%, fixed at RTL freeze | DIEAREA and PINS equal to release 1.2's | equal | sign-off goals, `make frame-check` |
+| Scan | 16 chains within 10% | 742 to 743 flip-flops, unchanged; shift simulation passes on the 2.2 netlist | 742 to 743 | `make scan-sim` |
+| Routing layers | M1 to M7 signals, M8 and M9 power | met | met | sign-off routing |
+| Router violations, DRC, LVS | 0 | 0, 0 beyond stock, clean | 0, 0, clean | sign-off routing, drc, lvs |
+| Static IR drop, TT | <= 3% per rail | 2.26% VDD, 2.36% VSS | 2.26%, 2.36% | sign-off ir |
+| Mutants, coverage | 85%, 70%, 90% | 29 of 30 and 18 of 20; 99.6% of lines, 99.1% of branches | 29 of 30, 18 of 20; 99.6%, 99.1% | sign-off mutants, coverage |
+| Equivalence of the final netlist with the RTL | proved | equivalent to the patched RTL, new registers paired with their spares | equivalent | `make metal-equiv`, `make equiv-final`, sign-off equiv and rtl |
 
-The project's own targets:
+The project's own targets of release 2.2, with goals in `signoff/fce_metal.toml`
+where sign-off has the figure:
+
+| Figure | Target 2.2 | 2.1 (commit f5275c5) | 2.2 (commit c1489d7) | Source |
+|---|---|---|---|---|
+| Cells added, removed, moved, resized | 0 | | 0, 0, 0, 0 | sign-off frozen and goals |
+| Spares used | flip-flops and gates listed by group, about 4 and 20 to 30 | | 4 flip-flops and 23 gates in g18, g61, g08, g66 | `fce_top_spares.csv` |
+| Nets rerouted; other nets with changed wiring | the change's nets only; 0 | | 57; 0 | the metal-only stage, sign-off frozen |
+| Masks changed | metal and via above M1 only, listed | | V1 to V6 and M2 to M7; base layers equal to the released 2.1 GDS | `make mask-check` |
+| Setup at SS, func | >= +80 ps | +99.6 ps | +100.4 ps | sign-off goals |
+| Hold at FF, both modes | >= 0, no hold cell | +6.1 ps | +6.4 ps, no cell added | sign-off slack, frozen |
+| Core clock skew, insertion at SS | <= 80 ps, <= 350 ps | 39.4 ps, 249.1 ps | 45.4 ps, 255.2 ps | `make clock-report` |
+| Cell area; power on the workload, TT | equal; <= 56.0 mW | 9,184.5 um2; 54.40 mW | 9,184.5 um2; 54.39 mW | sign-off goals |
+| Compared data; stop latency | >= 1,024.0; 5 on the patched RTL and the 2.2 netlist | 1,024.0 Gb/s; 5 | 1,024.0 Gb/s; 5 and 5 | bench, `make gate-sim` |
+| Chains | unchanged, shift simulation passes on the 2.2 netlist | 742 to 743 | 742 to 743, passes | `make scan-sim` |
+| DIEAREA and PINS against release 1.2 | equal | equal | equal | `make frame-check` |
+| Spare check with the change file | passes | passes | passes | `make spare-check` |
+
+The project's own targets of the earlier releases:
 
 | Figure | Target 2.1 | 1.2 (commit 0b88bcb) | 2.0 (commit 6a53e60) | 2.1 (commit f5275c5) | Source |
 |---|---|---|---|---|---|
@@ -59,24 +83,83 @@ Timing of every mode at both sign-off corners, worst slack in ps:
 
 | Mode | Setup SS | Setup FF | Hold SS | Hold FF |
 |---|---|---|---|---|
-| func | +99.6 | +270.7 | +17.6 | +6.1 |
-| shift | +4,594 | +4,662 | +17.6 | +6.1 |
+| func, 2.2 | +100.4 | +271.0 | +17.6 | +6.4 |
+| shift, 2.2 | +4,594 | +4,662 | +17.6 | +6.4 |
+| func, 2.1 | +99.6 | +270.7 | +17.6 | +6.1 |
+| shift, 2.1 | +4,594 | +4,662 | +17.6 | +6.1 |
 
-A drop map of the sign-off run, red at 3% of the supply, is in
+The used spares and the change's wiring over the layout are in
+[doc/images/metal_change_zoom_2_2.png](doc/images/metal_change_zoom_2_2.png) and
+[doc/images/metal_change_2_2.png](doc/images/metal_change_2_2.png). A drop map of
+the 2.1 sign-off run, red at 3% of the supply, is in
 [doc/images/ir_map_2_1.png](doc/images/ir_map_2_1.png), and the spare cells
 over the layout in [doc/images/spares_2_1.png](doc/images/spares_2_1.png). Short
-excerpts of the sign-off report and the attempts behind them are in the run
-record [Release 2.1, spare cells](runs/16_release_2_1.rst), and the recorded
-figures in [runs/signoff.csv](runs/signoff.csv).
+excerpts of the sign-off reports and the attempts behind them are in the run
+records [Release 2.2, lane stop exclusion as a metal-only
+change](runs/17_release_2_2.rst) and [Release 2.1, spare cells](runs/16_release_2_1.rst),
+and the recorded figures in [runs/signoff.csv](runs/signoff.csv).
 
 Macro power and IR figures rest on the macros' typical-only views and the
 specification's macro powers, and are estimates. Paths that touch the macros are
 timed on their typical-only views with a 10% derate.
 
+## Release 2.2
+
+Release 2.2 is the change of commit c1489d7 on the layout of release 2.1.
+`make signoff` from a clean clone of that commit ended SIGNOFF PASS for both
+configurations with every project check passing, and commit 8d1493f adds only
+the figures that run recorded. `signoff run signoff/fce_metal.toml --release`
+then ran in the same clone on that build, at a later commit whose build inputs
+are those of c1489d7 (RELEASE_RUN_RESULT). Laager-FCE 2.2 is commit 8d1493f.
+Nothing is open, and the release lists no open item.
+
+What release 2.2 changes against release 2.1:
+
+- `STOP_MASK` bits [11:8] exclude a lane from the stop count: its bursts are
+  still flagged, counted and logged, but add nothing to `STOP_COUNT`, set no lane
+  bit of `STOP_STATUS` and never raise `fail_stop` (doc/interface.rst, Register
+  map and Requests that meet). The core reset clears them, the register-port
+  reset keeps them, and the stop latency stays 5.
+- `rtl/`, `tb/`, the limits, the constraints and the layout scripts are those of
+  release 2.1. The RTL, model and bench changes are patches in
+  `eco/stop_exclusion/` that make applies to copies in `build/metal/`, and the
+  bench gains the run `+test=stop_exclusion`.
+- The wiring change is `eco/stop_exclusion/change.txt`, applied by the
+  metal-only stage `flow/metal_eco.tcl` to the 2.1 layout after its digest is
+  checked: four spare flip-flops on the `STOP_MASK` clock gate and 23 spare
+  gates in groups g18, g61, g08 and g66, 85 pins, 57 nets rerouted, no other net
+  changed. The stage now fails on a changed neighbour net and on a touched net
+  without one driver and a load, and reports the paths of every register on a
+  rerouted clock net.
+- `make mask-check` lists the layers whose merged shapes changed against 2.1 (V1
+  to V6, M2 to M7) and fails on a change at or below M1. `signoff/fce_metal.toml`
+  signs the change off with a frozen table against the 2.1 DEF.
+- The hand-off of release 2.2 (`build/handoff_2_2`) adds the spare list with the
+  used spares marked, the registers whose capture changed
+  (`fce_top_capture_changes.csv`) and the mask list. Its abstract is byte for byte
+  release 2.1's. Every scan pattern must be generated again on the 2.2 netlist.
+- The review of the change added cases MR-1 to MR-3 and ME-1 to ME-10 to the
+  design review. CI also runs the patched bench.
+
+Figures that moved against release 2.1:
+
+| Figure | 2.1 | 2.2 |
+|---|---|---|
+| Setup, func, SS | +99.6 ps | +100.4 ps |
+| Hold at FF, both modes | +6.1 ps | +6.4 ps |
+| Clock insertion, latest sink SS / TT / FF | 249.1 / 185.2 / 149.4 ps | 255.2 / 187.2 / 150.0 ps |
+| Clock skew SS / TT / FF | 39.4 / 32.2 / 27.5 ps | 45.4 / 34.2 / 28.1 ps |
+| Power on the workload, TT | 54.40 mW | 54.39 mW |
+| Worst clock slew at TT (limit 60 ps) | | 50.8 ps, at the flip-flop of bit 8 |
+| Setup of `result[11:8]` and `request[3:0]` at SS (flow) | +184.8 and +323.9 ps at worst | +92.3 and +261.1 ps at worst |
+| Spares used | 0 | 27 of 949 |
+
 ## Release 2.1
 
-Release 2.1 is the layout of commit f5275c5. `make signoff` from a clean clone of
-that commit ended SIGNOFF PASS with every project check passing, and commit
+Release 2.1 stays buildable: `make signoff` in a clean clone of commit 4404779,
+or of any 2.2 commit, rebuilds it with its recorded DEF digest and signs off
+`signoff/fce.toml`. Release 2.1 is the layout of commit f5275c5. `make signoff`
+from a clean clone of that commit ended SIGNOFF PASS with every project check passing, and commit
 4404779 adds only the figures that run recorded, so its build inputs are those of
 f5275c5. `signoff run signoff/fce.toml --release` then ran in the same clone at
 4404779 on that build and ended **SIGNOFF PASS** with 29 checks passing, the
@@ -148,6 +231,7 @@ Each stays buildable from its commit, with `make signoff` in a clean clone:
 | 1.1 | 0a998f8 | 900 MHz | hold cells taken back at their causes, stand-alone SDCs | SIGNOFF PASS, 29 checks (release run) |
 | 1.2 | 771f9d2 | 900 MHz | `STOP_LIMIT` and `STOP_COUNT` as a functional ECO on the routed 1.1 database | SIGNOFF PASS, 30 checks (release run of `signoff/fce_eco.toml`) |
 | 2.0 | cc2357f | 1.0 GHz | the speed grade, stop limit in the RTL, outline and pins of 1.2 | SIGNOFF PASS, 29 checks (release run) |
+| 2.1 | 4404779 | 1.0 GHz | release 2.0 laid out again with 73 groups of spare cells | SIGNOFF PASS, 29 checks (release run) |
 
 Their run records are in [runs/](runs/), and the figures of 1.2 and 2.0 stand in
 the tables above.
@@ -185,12 +269,26 @@ the tables above.
 - The hold cells rose from 316 to 588 against release 2.0, mostly on input bits
   and memory inputs at the ECO stage. The S0 registers that took a hold cell lie a
   little nearer a spare group than the others, but the cause was not isolated.
-- The trial metal-only change is not released. Its own bench, gate simulation,
-  rtl, structure, crossings, clocks, DRC and LVS checks were not run, and the
-  locked bench would see lane 2's `fail_link` masked once bit 8 of `STOP_MASK` is
-  written. Its equivalence job needs a list that pairs each new register with its
-  spare flip-flop. A used spare flip-flop captures functional data in scan, so a
-  change must deliver a new chain list.
+- The trial metal-only change is not released and was not run again for 2.2.
+  Its own bench, gate simulation, rtl, structure, crossings, clocks, DRC and LVS
+  checks were never run. It uses group g61, which release 2.2 now uses too.
+- Release 2.2's read-back costs the result bits 8 to 11 about 100 ps of setup at
+  SS (+92.3 ps left in the flow's timing), and bit 8's request gates lie 24 um
+  from `request[0]`, beyond the 20 um reach, since no fourth `clk` group reaches
+  both its registers. The worst setup of the block stays elsewhere (+100.4 ps).
+- Release 2.2 routes the four `clk` leaf nets that its flip-flops leave and the
+  `STOP_MASK` gate's output net again whole, so 75 registers see a new clock
+  arrival. Sign-off times them all; the change did not keep the old wires.
+- The bench cannot see the core edge at which a `STOP_MASK` write acts, so an
+  exclusion that acted one edge late would pass it; equivalence with the patched
+  RTL covers that edge. A register-port reset that cuts an exclusion write is not
+  a case of the bench.
+- The 2.1 scan patterns do not hold for release 2.2. Every pattern of the block
+  must be generated again on the 2.2 netlist; the hand-off lists the new bits'
+  chain positions and the registers whose capture changed.
+- After release 2.2, groups g18, g61, g08 and g66 keep only an XOR2, an AOI22, a
+  NOR2x2 and in three of them a NAND2x1 (g18 and g61 also their buffer), so a
+  later change near the register block must take farther groups.
 - The static drop was analysed on the assumed bump map of the integration notes.
   The chip's own bump map was not analysed.
 - The flow times and repairs with the router's extraction, which reads about 9%
@@ -224,10 +322,10 @@ the tables above.
 | `tests/` | A second self-checking bench: traffic through core resets, saturated dropped counts and stop status writes |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Floorplan, grid, scan, spare cells, placement, clock tree, chain order, routing, ECO, finishing, metal-only change, grid analysis and hand-off scripts, and the digest of release 1.2's outline and pins |
-| `scripts/` | Technology set-up, SLVT count, clock and hold reports, spare check, list and picture, path classes, hold correlation, floorplan check, GDS merge and check, bump sites, drop summary |
-| `eco/` | The trial metal-only change on the spares: RTL patch, change file, register pairs, its design description and the start layout's digest |
+| `scripts/` | Technology set-up, SLVT count, clock and hold reports, spare check, list, reach and picture, mask check, capture changes, changed paths, path classes, hold correlation, floorplan check, GDS merge and check, bump sites, drop summary |
+| `eco/` | Release 2.2's metal-only change (`stop_exclusion/`: RTL, model and bench patches, change file, register pairs, design description, the start layout's digest and the released 2.1 GDS's base-layer digests) and the trial change on the spares |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | Sign-off configurations of the block and of the trial change, locked limits and bump feed points |
+| `signoff/` | Sign-off configurations of the block, of release 2.2's metal-only change and of the trial change, locked limits and bump feed points |
 | `doc/` | Plan, interface specification, integration notes, design review |
 | `runs/` | Table of runs and a record of each run that decided something |
 
@@ -239,11 +337,15 @@ sign-off. Only a sign-off run that ends `SIGNOFF PASS` signs the design off.
 
 | Command | Does |
 |---|---|
-| `make ci` | The landing checks: sign-off's lock, design, bench, mutants and coverage, the lane hold run, the flow through placement, the spare check of the placed layout, equivalence of the placed netlist with the RTL, the synchronizer check, the SLVT count and sign-off's early check. It ends with a line `ci: N passed, N failed`. This is the test command. |
+| `make ci` | The landing checks: sign-off's lock, design, bench, mutants and coverage, the patched bench of release 2.2, the lane hold run, the flow through placement, the spare check of the placed layout, equivalence of the placed netlist with the RTL, the synchronizer check, the SLVT count and sign-off's early check. It ends with a line `ci: N passed, N failed`. This is the test command. |
 | `make final gds` | The layout through routing, ECO and finishing, and the GDS, which is written only after `make frame-check` passes |
 | `make frame-check` | The final DEF's DIEAREA line and PINS section against release 1.2's digest |
 | `make handoff` | The hand-off views in `build/handoff`, read back and checked, with the SLVT count of the final netlist and DEF, the spare list, and each functional SDC timed at 1.111 ns. Its timing comparison needs a sign-off report of the same layout (`HANDOFF_SIGNOFF`). |
-| `make signoff` | Everything from a clean checkout: the layout, the whole sign-off and the project's own checks |
+| `make signoff` | Everything from a clean checkout: the 2.1 layout, its whole sign-off and project checks, then the metal-only change of release 2.2, its whole sign-off and project checks |
+| `make metal-copy`, `make metal-synth` | The patched RTL, model and bench in `build/metal`, and the synthesis of the patched RTL |
+| `make metal-start`, `make metal-gds` | A copy of the final 2.1 layout with its digest checked, and the change applied to it by the metal-only stage, to GDS |
+| `make metal-equiv`, `make metal-handoff`, `make metal-image` | Equivalence of the 2.2 netlist with the patched RTL; the 2.2 hand-off in `build/handoff_2_2` (needs the 2.2 sign-off report); the pictures of the change |
+| `make mask-check` | The layers whose merged shapes differ between the 2.1 and 2.2 GDS, failing at or below M1 |
 | `make spare-check` | The spares of a layout (`SPARE_DEF`, the placed one by default) against the record of their placement, with the pins of a change file left to it (`SPARE_CHANGE`) |
 | `make spares-image` | The spare cells drawn over the final layout (`build/layout/spares.png`) |
 | `make metal-trial` | The trial metal-only change on a copy of the final layout (`make trial-start` first), with the spare check, equivalence and sign-off's frozen and equiv checks; `make trial-slack` adds sign-off's slack check |
