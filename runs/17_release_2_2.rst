@@ -177,6 +177,16 @@ with +100.4 ps. The latest clock sink is now g18's flip-flop, 32 um from the gat
      - 
      - 50.8 ps at g18's flip-flop
 
+``signoff run signoff/fce_metal.toml --release`` then ran in the same clone at
+commit 8d1493f, which adds only the recorded figures, on that build:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed     29 of 30 caught, control 18 of 20
+   PASS  goals        12 of 12 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS fce_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Spares used
 -----------
 

@@ -429,5 +429,16 @@ standard-cell area at that stage.
      - 2.3% / 2.4%
      - 9,185 (cells alone)
      - 17_release_2_2
+   * - Release run of 2.2, ``fce_metal.toml --release``, SIGNOFF PASS
+     - 8d1493f
+     - sign-off
+     - +100.4
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 2.3% / 2.4%
+     - 9,185 (cells alone)
+     - 17_release_2_2
 
 ``signoff.csv`` is written by the sign-off command's ``--record``.

@@ -109,8 +109,9 @@ Release 2.2 is the change of commit c1489d7 on the layout of release 2.1.
 `make signoff` from a clean clone of that commit ended SIGNOFF PASS for both
 configurations with every project check passing, and commit 8d1493f adds only
 the figures that run recorded. `signoff run signoff/fce_metal.toml --release`
-then ran in the same clone on that build, at a later commit whose build inputs
-are those of c1489d7 (RELEASE_RUN_RESULT). Laager-FCE 2.2 is commit 8d1493f.
+then ran in the same clone at 8d1493f on that build and ended **SIGNOFF PASS**
+with 30 checks passing, the recorded figures compared too (record 19 of 19); every
+figure is the same in both runs. Laager-FCE 2.2 is commit 8d1493f.
 Nothing is open, and the release lists no open item.
 
 What release 2.2 changes against release 2.1:
@@ -232,6 +233,7 @@ Each stays buildable from its commit, with `make signoff` in a clean clone:
 | 1.2 | 771f9d2 | 900 MHz | `STOP_LIMIT` and `STOP_COUNT` as a functional ECO on the routed 1.1 database | SIGNOFF PASS, 30 checks (release run of `signoff/fce_eco.toml`) |
 | 2.0 | cc2357f | 1.0 GHz | the speed grade, stop limit in the RTL, outline and pins of 1.2 | SIGNOFF PASS, 29 checks (release run) |
 | 2.1 | 4404779 | 1.0 GHz | release 2.0 laid out again with 73 groups of spare cells | SIGNOFF PASS, 29 checks (release run) |
+| 2.2 | 8d1493f | 1.0 GHz | lane stop exclusion bits in `STOP_MASK`, metal and via only on the 2.1 spares | SIGNOFF PASS, 30 checks (release run of `signoff/fce_metal.toml`) |
 
 Their run records are in [runs/](runs/), and the figures of 1.2 and 2.0 stand in
 the tables above.
