@@ -351,7 +351,7 @@ sign-off. Only a sign-off run that ends `SIGNOFF PASS` signs the design off.
 | `make spare-check` | The spares of a layout (`SPARE_DEF`, the placed one by default) against the record of their placement, with the pins of a change file left to it (`SPARE_CHANGE`) |
 | `make spares-image` | The spare cells drawn over the final layout (`build/layout/spares.png`) |
 | `make metal-trial` | The trial metal-only change on a copy of the final layout (`make trial-start` first), with the spare check, equivalence and sign-off's frozen and equiv checks; `make trial-slack` adds sign-off's slack check |
-| `make equiv-final` | `eqcheck` on the final netlist against the RTL |
+| `make equiv-final` | The equivalence check of the final netlist against the RTL |
 | `make gate-sim` | The workload on the final netlist: stop latency and a VCD for power |
 | `make scan-sim`, `make xprop-sim` | Scan shift through every chain, four-state reset run |
 | `make lane-hold-sim` | The bench with the disabled-lane hold check |
