@@ -98,9 +98,6 @@ include flow/backend.mk
 # scan shift and four-state reset simulations of a netlist
 include flow/checks.mk
 include flow/handoff.mk
-include flow/trial.mk
-include flow/metal.mk
-include flow/masks.mk
 
 # A disabled lane's pipeline registers must hold under traffic. The check looks
 # inside the design, which sign-off's bench runs may not, so it runs on its own.

@@ -51,7 +51,8 @@
       "+test=reg_reset",
       "+test=lanes",
       "+test=registers",
-      "+test=stop_limit"
+      "+test=stop_limit",
+      "+test=stop_exclusion"
     ]
   },
   "spec": "doc/interface.rst",

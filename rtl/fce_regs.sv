@@ -20,6 +20,7 @@ module fce_regs #(
 
   output logic [LANES-1:0]    lane_enable,
   output logic [4:0]          stop_mask,
+  output logic [LANES-1:0]    stop_exclude,
   output logic                stop_clear,
   output logic [15:0]         stop_limit,
   input  logic                fail_stop,
@@ -215,6 +216,7 @@ module fce_regs #(
   logic [31:0] status_word;
   logic [31:0] stop_word;
   logic [31:0] enable_word;
+  logic [31:0] mask_word;
 
   always_comb begin
     status_word = 32'd0;
@@ -228,6 +230,9 @@ module fce_regs #(
     stop_word[8 +: LANES] = stop_lanes;
     enable_word = 32'd0;
     enable_word[LANES-1:0] = lane_enable;
+    mask_word = 32'd0;
+    mask_word[4:0] = stop_mask;
+    mask_word[8 +: LANES] = stop_exclude;
   end
 
   logic [LANES-1:0] clear_counters;
@@ -380,7 +385,7 @@ module fce_regs #(
   always_comb begin
     case (kind)
       LANE_ENABLE: kind_result = enable_word;
-      STOP_MASK: kind_result = {27'd0, stop_mask};
+      STOP_MASK: kind_result = mask_word;
       STOP_STATUS: kind_result = stop_word;
       STATUS: kind_result = status_word;
       ERROR: kind_result = {28'd0, error};
@@ -489,6 +494,13 @@ module fce_regs #(
       stop_mask <= 5'd0;
     else
       stop_mask <= write_data_q[4:0];
+  end
+
+  always_ff @(posedge mask_clk) begin
+    if (reset)
+      stop_exclude <= '0;
+    else
+      stop_exclude <= write_data_q[8 +: LANES];
   end
 
 endmodule

@@ -11,6 +11,7 @@ module fce_stop #(
   input  logic [LANES-1:0]   link,
 
   input  logic [4:0]         stop_mask,
+  input  logic [LANES-1:0]   stop_exclude,
   input  logic               stop_clear,
   input  logic [15:0]        stop_limit,
   output logic [LANES-1:0]   stop_lanes,
@@ -51,7 +52,7 @@ module fce_stop #(
         fail_valid[l] <= failed;
         fail_class[6*l +: 6] <= failed ? {code1, code0} : 6'd0;
         fail_link[l] <= failed && link[l];
-        request[l] <= failed && |(cause & stop_mask);
+        request[l] <= failed && |(cause & stop_mask) && !stop_exclude[l];
       end
     end
   end

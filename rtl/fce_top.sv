@@ -71,6 +71,7 @@ module fce_top #(
   logic [LANES-1:0]    lane_clearing;
   logic [LANES-1:0]    lane_enable;
   logic [4:0]          stop_mask;
+  logic [LANES-1:0]    stop_exclude;
   logic                stop_clear;
   logic [LANES-1:0]    stop_lanes;
   logic [15:0]         stop_limit;
@@ -113,6 +114,7 @@ module fce_top #(
     .lane_clearing(lane_clearing),
     .lane_enable(lane_enable),
     .stop_mask(stop_mask),
+    .stop_exclude(stop_exclude),
     .stop_clear(stop_clear),
     .stop_limit(stop_limit),
     .fail_stop(fail_stop),
@@ -229,6 +231,7 @@ module fce_top #(
     .class1(s3_class1),
     .link(s3_link),
     .stop_mask(stop_mask),
+    .stop_exclude(stop_exclude),
     .stop_clear(stop_clear),
     .stop_limit(stop_limit),
     .stop_lanes(stop_lanes),

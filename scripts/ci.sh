@@ -35,8 +35,6 @@ signoff_verdict() {
 
 step function signoff_verdict signoff/fce.toml build/ci/function \
     --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j 4
-step function-2.2 bash -c "make metal-copy && signoff run signoff/fce_metal.toml --only lock,design,bench \
-    --out build/ci/function_2_2 -j 4"
 step lane-hold make lane-hold-sim
 step flow make ci-flow
 step spares make spare-check

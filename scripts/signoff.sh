@@ -51,30 +51,6 @@ step hold-cells make hold-check
 step floorplan make check-floorplan
 step handoff make -j 4 handoff
 
-# Release 2.2: the lane stop exclusion as a metal-only change on the layout just
-# built, which must be the release 2.1 layout that the change was written for.
-metal=build/metal/layout
-step digest-2.1 bash -c "make metal-start && make build/metal/start.ok"
-if make metal-gds metal-synth; then
-    step frame-2.2 make frame-check FRAME_DEF=$metal/final.def
-    step sign-off-2.2 signoff run signoff/fce_metal.toml -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-}
-    step equivalence-2.2 make metal-equiv
-    step stop-latency-2.2 make gate-sim GATE_NETLIST=$metal/final.v
-    step scan-shift-2.2 make scan-sim SCAN_NETLIST=$metal/final.v SCAN_CHAINS=build/metal/start/scan_chains_cts.txt
-    step reset-four-state-2.2 make xprop-sim XPROP_NETLIST=$metal/final.v
-    step slvt-2.2 make slvt SLVT_INPUTS=$metal/final.v
-    step clock-2.2 make clock-report CLOCK_LAYOUT=$metal
-    step register-clock-2.2 make clock-report CLOCK_LAYOUT=$metal CLOCK_NAME=reg_clk
-    step spares-2.2 make spare-check SPARE_DEF=$metal/final.def SPARE_RECORD=build/metal/start/spares.txt \
-        SPARE_CHANGE=eco/stop_exclusion/change.txt
-    step masks-2.2 make mask-check
-    step handoff-2.2 make metal-handoff
-else
-    failed=$((failed + 1))
-    failures+=("metal-change")
-    echo "signoff: the metal-only change of release 2.2 did not reach GDS"
-fi
-
 for name in "${failures[@]}"; do
     echo "signoff: failed: $name"
 done

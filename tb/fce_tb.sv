@@ -260,7 +260,7 @@ module fce_tb;
       first_accept_edge = p.capture_edge;
     last_accept_edge = p.capture_edge;
     model.judge_stop(l, p.result);
-    if (stop_request(p.result, model.stop_mask) && !first_stop_found) begin
+    if (model.lane_request(l, p.result) && !first_stop_found) begin
       first_stop_found = 1'b1;
       first_stop_capture = p.capture_edge;
     end
@@ -957,6 +957,7 @@ module fce_tb;
       "lanes": test_lanes(image);
       "registers": test_registers(image);
       "stop_limit": test_stop_limit(image);
+      "stop_exclusion": test_stop_exclusion(image);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

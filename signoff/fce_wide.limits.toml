@@ -1,11 +1,11 @@
-# The metal-only change of release 2.2 on the routed layout of release 2.1 is
-# held to the limits of the 1.0 GHz speed grade. Four HBM3E pseudo-channels of
+# The wide-log derivative at the 1.0 GHz grade. Four HBM3E pseudo-channels of
 # 32 bits at 8.0 Gb/s per pin deliver 1,024 Gb/s, which the block compares at
 # one 256-bit burst per lane per cycle on a 1.0 ns core clock. The port budgets
-# are the neighbours' path delays in picoseconds.
+# are the neighbours' path delays in picoseconds, as for the base block. The
+# cell ceiling is twice the derivative's estimate of about 59,000 instances.
 kind = "block"
 kit = "asap7"
-cells = 104000
+cells = 118000
 
 [limits]
 ir_drop_pct = 3.0
@@ -14,14 +14,14 @@ ir_drop_pct = 3.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# The power run already counts each memory's own Liberty power, which on the
-# workload at 900 MHz is about 4.97 mW for the register file (both clock pins
-# and its leakage) and about 2.6 mW for the log memory, and about a ninth more
-# at 1.0 GHz. These figures add the rest of the specification's 5 mW and 3 mW,
-# rounded up, and stay above it at 1.0 GHz.
+# The power run already counts each memory's own Liberty power, about 5.5 mW
+# for the register file and about 2.9 mW for either log memory on the workload
+# at 1.0 GHz. The specification's 5 mW for the register file holds. Its 3 mW
+# for the 64-bit log memory is scaled to 5 mW for the 128-bit one, whose bit
+# lines, sense amplifiers and write drivers double, and the rest is added here.
 [power]
 macro_mw.fakeregfile_64x64 = 0.1
-macro_mw.fakeram_256x64 = 0.5
+macro_mw.fakeram_256x128 = 2.2
 
 [[corner]]
 name = "SS"
@@ -104,9 +104,3 @@ min = 1024.0
 [[goal]]
 figure = "bench_stop_latency_cycles"
 max = 6
-
-# outline fixed at RTL freeze: 210.384 um x 105.030 um, 2:1 at 52% starting utilization
-[[goal]]
-figure = "die_area_um2"
-min = 22096.0
-max = 22097.5

@@ -1,1 +1,0 @@
-u_regs.link_mask spare_g61_lane2_counters_sdff

@@ -1,90 +1,0 @@
-include = ["signoff/fce.limits.toml", "signoff/fce_bumps.toml"]
-design = "eco/spare_trial/design.json"
-patience = 3
-
-[vars]
-start = "build/trial/start"
-layout = "build/trial/layout"
-
-[files]
-synth = "build/trial/synth/fce_top.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/fce_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fce_shift.sdc"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["model/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["model/fakeram_256x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement"
-
-# The change rewires spare cells of the release 2.1 layout in metal and via
-# alone, so every cell, its place and the fill stay as they are in that layout.
-[frozen]
-start = "$start/final.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "a metal-only change on spare cells: the base layers, the pins and the outline of release 2.1 must not change"
-
-# a metal-only change adds, removes, moves and resizes nothing
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup"]
-reason = "the lockup latch between the clk part and the reg_clk tail of scan chain 15"
-
-[[allow]]
-what = "unread_input"
-names = ["exp_data[272]", "exp_data[273]", "exp_data[274]", "exp_data[275]", "exp_data[276]", "exp_data[277]", "exp_data[278]", "exp_data[279]", "exp_data[280]", "exp_data[281]", "exp_data[282]", "exp_data[283]", "exp_data[284]", "exp_data[285]", "exp_data[286]", "exp_data[287]", "exp_data[560]", "exp_data[561]", "exp_data[562]", "exp_data[563]", "exp_data[564]", "exp_data[565]", "exp_data[566]", "exp_data[567]", "exp_data[568]", "exp_data[569]", "exp_data[570]", "exp_data[571]", "exp_data[572]", "exp_data[573]", "exp_data[574]", "exp_data[575]", "exp_data[848]", "exp_data[849]", "exp_data[850]", "exp_data[851]", "exp_data[852]", "exp_data[853]", "exp_data[854]", "exp_data[855]", "exp_data[856]", "exp_data[857]", "exp_data[858]", "exp_data[859]", "exp_data[860]", "exp_data[861]", "exp_data[862]", "exp_data[863]", "exp_data[1136]", "exp_data[1137]", "exp_data[1138]", "exp_data[1139]", "exp_data[1140]", "exp_data[1141]", "exp_data[1142]", "exp_data[1143]", "exp_data[1144]", "exp_data[1145]", "exp_data[1146]", "exp_data[1147]", "exp_data[1148]", "exp_data[1149]", "exp_data[1150]", "exp_data[1151]"]
-reason = "the expected parity bits of each lane are not used: link parity is recomputed from the received word"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regport.request", "u_regs.ack"]
-reason = "the request and the acknowledge of the four-phase register handshake, each through a two-flop fce_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_regport.port_reset"]
-reason = "the registered register-port reset, brought into the core domain through a two-flop fce_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regport.write", "u_regport.address", "u_regport.write_data"]
-to = ["u_regs.write_q", "u_regs.address_q", "u_regs.write_data_q"]
-reason = "direction, address and write data are held by the handshake and latched when the synchronized request starts an access"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.read_data"]
-to = ["u_regport.reg_rdata"]
-reason = "the core's read data are held while its acknowledge is high and loaded when the synchronized acknowledge rises"
