@@ -17,9 +17,10 @@ added the cases MR-1 to MR-3, and a review of the lane stop exclusion as built
 on the spares, given the requirements, the specification with its change and the
 plan's sections on the metal-only change, the cases ME-1 to ME-10. The runs named for LR-1 to LR-11 are
 those of release 1.2 (commit 771f9d2), whose ECO targets are retired from the
-mainline. Each fix below is in the specification or the plan, and
-each case has the test or run that covers it. Runs are named as the testbench's
-``+test=`` values.
+mainline. A review of the wide-log derivative added the cases WL-1 to WL-4,
+which follow the table in a section of their own. Each fix below is in the
+specification or the plan, and each case has the test or run that covers it.
+Runs are named as the testbench's ``+test=`` values.
 
 .. list-table::
    :header-rows: 1
@@ -658,3 +659,91 @@ each case has the test or run that covers it. Runs are named as the testbench's
      - None possible here. The run record and the integration notes say that the
        antennas of the reconnected pins are not judged.
      - not covered
+
+Wide-log derivative
+-------------------
+
+The plan's section on Laager-FCE-W was reviewed before design work by a reviewer
+who had no part in it. The reviewer was given the requirements, the plan, the
+released specification, the floorplan figures and limits of the base block, and
+the kit's facts of the wide log memory. The macro and core areas, the later log
+write against the ``CLEAR`` and matrix refusals, the stop latency, the failing-bit
+counts in their stage, the ``TIME`` broadcast, the clock insertion over the wider
+outline, the pin pitch on the south and east edges and the cell estimate were
+found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - WL-1
+     - A counter register file stacked with the log memory in one column between
+       the bands leaves about 4.5 um of rows beside it, about 8 VDD straps for a
+       pair's 28.6 mA, and the drop across one macro reaches about 48 mV.
+     - high
+     - The stacked column is ruled out. Each log memory stands alone in its column
+       between the bands, with its counter register file beside it. The place is
+       chosen with a static IR run.
+     - static IR at the worst bump offset for the chosen arrangement, before
+       routing
+   * - WL-2
+     - With no budgets of its own the derivative falls under the base block's, and
+       its estimates break the power, instance and cell area budgets.
+     - medium
+     - Budgets of its own, about 2% over each estimate: 60,500 placed instances
+       without taps, macros and spares, 10,100 um2 of cells and 66.0 mW on the
+       workload at TT.
+     - sign-off goals and the project's instance count on the first full pass
+   * - WL-3
+     - The core loads a ``TIME`` write and sets its acknowledge, and ``reg_rst_n``
+       pulses before the host sees it. The host repeats the write, and the count
+       restarts some 56 core cycles after it first did.
+     - medium
+     - The ``TIME`` write is listed beside the ``STOP_STATUS`` and ``ERROR`` clears as
+       not repeatable, and software reads ``TIME`` back after a lost acknowledge.
+     - ``wide``: a register-port reset cutting a ``TIME`` write's acknowledge
+   * - WL-4
+     - The plan put record words 2 and 3 after ``LOG_RECORD_HI``, and the first of
+       them falls on ``LOG_POP`` at +4. Its region 3 text still removed a record on
+       a read of the upper word.
+     - low
+     - ``LOG_RECORD_STAMP`` and ``LOG_RECORD_COUNT`` at +5 and +6, ``LOG_POP`` kept
+       at +4 as the only removal. The base block leaves +5 and +6 unmapped.
+     - ``registers`` and ``wide``: reads of +4 to +6 in region 3 in both
+       configurations
+
+**WL-1, stacked memory column.** M8 stops at each macro's halo, so a memory takes
+its current from the M9 straps over it, and M9 meets the core's M8 only in the
+rows beside the column. In the base block the column is 72.2 of 102.9 um and
+leaves about 57 VDD straps of rows for a pair's 22.9 mA. Stacked at the
+derivative's size, the column is 28 + 2.2 + 84 um of about 118.7 um. Spreading
+half the current across one 16.72 um macro then costs about 48 mV (7% of 0.7 V),
+against about 6 mV in the base block, and a synthesis a little under estimate
+would leave no rows at all.
+
+**WL-2, budgets.** The base block allows 56.0 mW on the workload, 53,500 placed
+instances and 9,250 um2 of cells. The derivative's estimates are about 64 mW (the
+log memories at 5.1 mW each, 6.8 mW more, and about 2 mW of logic), about 59,000
+instances and about 9,950 um2 (8,100 um2 at synthesis times release 2.0's ratio
+of 1.213, with 1.3% spares). Each budget of its own is about 2% over its
+estimate.
+
+**WL-3, TIME after a lost acknowledge.** The host writes ``TIME`` = 0, and the
+core loads it at the edge at which it sets its acknowledge. ``reg_rst_n`` then
+pulses before ``reg_ack`` is seen. The released specification lets every write
+except the two clears be repeated with the same outcome, so the host repeats it
+after at least 2 reset and 5 access cycles of ``reg_clk`` (56 ns). The count then
+restarts from 0 some 56 core cycles after it first did, and records that far
+apart carry equal stamps.
+
+**WL-4, record word addresses.** Region 3 holds ``LOG_RECORD_LO`` at +2,
+``LOG_RECORD_HI`` at +3 and ``LOG_POP`` at +4, so a third record word placed after
+the high word falls on the register whose write removes a record. The plan's
+region 3 text also still said that reading the upper word removes the record,
+which the released specification had replaced by ``LOG_POP``. The new words are
+at +5 and +6, and only ``LOG_POP`` removes a record.

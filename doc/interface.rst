@@ -8,6 +8,29 @@ failing burst and raises a stop request to the pattern sequencer. This document
 gives everything that is seen at the ports and through the register port. The
 default and signed-off size is ``LANES`` = 4. Widths below are for ``LANES`` = L.
 
+The block comes in two configurations, set by the parameter ``LOG_BITS`` of
+``fce_top``. They have the same ports and differ only where this document says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Top module
+     - ``LOG_BITS``
+     - Log record
+   * - Base block
+     - ``fce_top``
+     - 64
+     - 64 bits
+   * - Laager-FCE-W
+     - ``fce_wide_top``
+     - 128
+     - 128 bits, adding a time stamp, the failing bits of each codeword and the
+       link parity fail bits
+
+``fce_wide_top`` holds one instance of ``fce_top`` with ``LOG_BITS`` = 128, and its
+netlist, LEF macro and GDS cell carry its name.
+
 Ports
 -----
 
@@ -218,10 +241,18 @@ A burst that is accepted at edge 0 gives these results:
    * - 4 to 7
      - The lane's bank counters add the burst's classes (see below).
    * - 4 to 5
-     - A failing burst is appended to the lane's fail log.
+     - Base block: a failing burst is appended to the lane's fail log.
+   * - 5 to 6
+     - Laager-FCE-W: a failing burst is appended to the lane's fail log.
    * - 5
      - A stop request of the burst adds 1 to ``STOP_COUNT``, and ``fail_stop`` rises
        if the count reaches ``STOP_LIMIT`` or passes it.
+
+Laager-FCE-W appends one edge later than the base block, since the counts of
+failing bits take a stage of their own on the log path. All other results have
+the same timing in both configurations. In both, the append ends before the
+counter update does, so a lane that ``STATUS`` shows as holding no burst has no
+record left to write.
 
 A failing burst raises a stop request when ``STOP_MASK`` has the bit of one of its
 codewords' classes set, or its link parity bit set while the burst failed link
@@ -274,7 +305,7 @@ Fail log
 --------
 
 Each lane keeps the oldest 256 failing bursts in a first-in, first-out log of
-64-bit records:
+records of ``LOG_BITS`` bits. Bits 63:0 are the same in both configurations:
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +327,23 @@ Each lane keeps the oldest 256 failing bursts in a first-in, first-out log of
    * - 63:55
      - First failing bit
 
+In Laager-FCE-W a record has 64 more bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 95:64
+     - Time stamp (see below)
+   * - 103:96
+     - Number of failing bits of codeword 0, the weight ``w`` of its ``c`` (0 to 136)
+   * - 111:104
+     - Number of failing bits of codeword 1, the weight ``w`` of its ``c`` (0 to 136)
+   * - 127:112
+     - Link parity fail bits. Bit 112+k is ``e[272+k]``, set when link parity bit k
+       failed.
+
 Every record has a non-zero class or its link bit set, so no record is all
 zeros. A failing burst that finds the log full is not recorded, and the
 dropped count (saturating at 65,535) is incremented instead. Records are read
@@ -303,6 +351,28 @@ without being removed, and removed by a write to ``LOG_POP`` that names the slot
 of the oldest record. A removal that names another slot, or meets an empty log,
 is ignored, so a read or a removal that is repeated after a lost acknowledge has
 no further effect.
+
+Time stamps
+-----------
+
+Laager-FCE-W counts core cycles in ``TIME``, one 32-bit count shared by all
+lanes, so stamps can be compared across lanes. The base block has no such count.
+Let V(k) be the value of ``TIME`` after core edge k. Outside reset and ``TIME``
+writes, V(k) = V(k-1) + 1, wrapping from 2^32-1 to 0 (every 4.29 s at 1.0 GHz).
+A ``TIME`` write takes effect at the core edge A at which its acknowledge is set,
+so V(A) is the written value, V(A+1) that value plus 1, and so on.
+
+A burst that is accepted at edge 0 is stamped with V(-1), the value that ``TIME``
+held in the cycle in which the burst was on the pins. A testbench that counts core
+cycles can therefore predict every stamp exactly.
+
+A ``TIME`` write that takes effect at edge A splits the bursts in flight. A burst
+accepted at edge A or earlier is stamped from the old count, and one accepted at
+edge A+1 or later from the new count, the burst at A+1 taking the written value
+itself. Since the host cannot see edge A, a burst accepted while the write is in
+progress may carry either count. There is one split edge for the whole block,
+however. Every burst of every lane accepted at or before it carries the old
+count, and every burst accepted after it the new count.
 
 Register port
 -------------
@@ -326,7 +396,8 @@ Register map
 ------------
 
 ``reg_addr[15:12]`` selects a region. A lane number ``l`` sits in
-``reg_addr[11:8]``. An access to an address that is not listed, or to a lane
+``reg_addr[11:8]``. An access to an address that is not listed for the block's
+configuration, or to a lane
 number of ``LANES`` or more where the address names a lane, is unmapped: it is acknowledged, a read returns 0,
 nothing changes, and ``ERROR[2]`` is set. A write to a read-only register is also
 unmapped. A read of a write-only register returns 0 without error.
@@ -378,7 +449,7 @@ Control and status, region 0
      - ``CONFIG``
      - RO
      - 
-     - [3:0] ``LANES``
+     - [3:0] ``LANES``; [4] 1 in Laager-FCE-W (128-bit records), 0 in the base block
    * - 0x0006
      - ``CLEAR``
      - WO
@@ -396,6 +467,11 @@ Control and status, region 0
      - 0
      - [15:0] stop requests since the last ``STOP_STATUS`` clear or core reset,
        saturating at 65,535
+   * - 0x0009
+     - ``TIME``
+     - RW
+     - 0
+     - [31:0] core cycle count (Laager-FCE-W only)
 
 Unlisted bits read as 0 and are ignored on writes.
 
@@ -440,6 +516,12 @@ ignores bits 11:8 on a write and reads them as 0.
 edge before the edge at which the read takes effect. Since the host cannot see that edge, a read
 during traffic returns one of the values that the count held while the access was
 in progress. A write is unmapped.
+
+``TIME``: a write loads the count as given under Time stamps. A read returns
+V(A-2), the value that ``TIME`` took at the second core edge before the edge A at
+which the read takes effect, as for ``STOP_COUNT``. A read therefore returns one
+of the values that ``TIME`` held while the access was in progress. In the base
+block 0x0009 is unmapped, like every other unlisted address.
 
 Matrix, region 1
 ~~~~~~~~~~~~~~~~
@@ -520,12 +602,36 @@ Fail log, region 3
      - ``LOG_POP``
      - W
      - [7:0] slot. Removes the oldest record if the log holds one and this is its slot.
+   * - 0x3005 + 256 l
+     - ``LOG_RECORD_STAMP``
+     - R
+     - Bits 95:64 of the oldest record, or 0 if the log is empty (Laager-FCE-W only)
+   * - 0x3006 + 256 l
+     - ``LOG_RECORD_COUNT``
+     - R
+     - Bits 127:96 of the oldest record, or 0 if the log is empty: [7:0] failing
+       bits of codeword 0, [15:8] failing bits of codeword 1, [31:16] link parity
+       fail bits (Laager-FCE-W only)
 
-A record read uses the log memory in a cycle in which no record is written. A full
-log takes no records, so a read waits at most 256 core cycles. Records are written
-to consecutive slots, wrapping from 255 to 0. An emptied log starts again at slot 0.
+In the base block 0x3005 and 0x3006 + 256 l are unmapped, like every other
+unlisted address, and a read of ``LOG_POP`` returns 0 without error in both
+configurations.
+
+A record read uses the log memory in a cycle in which no record is written. This
+holds for every word of a record, and each word is read in an access of its own.
+A word read returns that word of the record that is oldest when the access
+starts, or 0 if the log is empty then. A record appended while such a read of an
+empty log is in progress is not returned. A full log takes no records, so a read
+waits at most 256 core cycles. Records are written to consecutive slots, wrapping
+from 255 to 0. An emptied log starts again at slot 0.
 A failing burst that meets a full log at the same edge as a ``LOG_POP`` is dropped,
 since fullness is judged before the pop.
+
+A ``LOG_POP`` between the reads of one record's words moves the reads after it to
+the next record, and they return 0 if the log is then empty. Software that needs
+the words of one record reads ``LOG_STATUS``, then the words, and then writes
+``LOG_POP`` with the slot that ``LOG_STATUS`` gave. A read never removes a
+record.
 
 Requests that meet
 ------------------
@@ -541,8 +647,11 @@ Requests that meet
    * - Counter read against 64 busy cycles
      - Acknowledged with the retry flag and no value. The next access is served
        normally.
-   * - Record read against a record write
+   * - Record read of any word against a record write
      - The write goes first. The read takes the next free cycle.
+   * - ``LOG_POP`` between the reads of one record's words
+     - The reads after the pop return the words of the next record, or 0 if the log
+       is then empty.
    * - ``LOG_POP`` against a record write
      - Both take effect. The pop needs no memory cycle.
    * - Record read or pop of an empty log
@@ -580,6 +689,16 @@ Requests that meet
        are judged by the mask that holds before each one's edge 4.
    * - Register access against the map walk or a counter clear
      - No access starts while any walk or clear is in progress.
+   * - ``TIME`` write against bursts in flight
+     - One split edge for all lanes. Bursts accepted at or before it carry the old
+       count, and later ones the new count, starting from the written value.
+   * - ``TIME`` read
+     - Returns the value that ``TIME`` took two core edges before the edge at which
+       the read takes effect.
+   * - ``TIME`` against a reset
+     - The core reset clears it and the register-port reset leaves it counting. A
+       write whose acknowledge was lost to a register-port reset is not
+       repeatable.
 
 Resets
 ------
@@ -601,6 +720,7 @@ edge after it is sampled high. During that time:
   ``STOP_COUNT`` and ``ERROR`` are 0,
   ``STOP_LIMIT`` is 1, the matrix is not complete and every column map is empty.
   The matrix copies keep their contents.
+* In Laager-FCE-W ``TIME`` is 0.
 * Every log is emptied and its dropped count set to 0.
 * A register access that has started and not been acknowledged is aborted with no
   effect. An acknowledge that was already given stays high until the host lowers
@@ -610,6 +730,10 @@ When the reset ends, every lane clears its counters, which takes 64 cycles. A
 request that is still raised, or that arrives during the reset or the clear, is
 served once after the clear. A burst or a register access in the first cycle after
 that is taken normally.
+
+``TIME`` is still 0 in the first core cycle after the reset ends, and adds 1 at
+every core edge after that. Because of the counter clear, the first burst after a
+core reset is stamped with 64 or more.
 
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -626,11 +750,14 @@ While ``reg_rst_n`` is low, and until the reset has reached the core side:
 * An access that the core acknowledged just before the reset has taken effect,
   though the host sees no ``reg_ack``. Every write can be repeated with the same
   outcome, except a ``STOP_STATUS`` or ``ERROR`` clear, which also clears a bit or
-  the stop requests counted in between.
+  the stop requests counted in between. In Laager-FCE-W a ``TIME`` write is not
+  repeatable either. Repeated, it loads the count again some 56 or more core
+  cycles after the first load, and records that far apart carry equal stamps.
+  Software reads ``TIME`` back instead.
 * The core logic, the matrix, the counters and the logs are not touched, and
   bursts are compared as before. ``STOP_MASK`` with its exclusion bits,
   ``STOP_LIMIT`` and ``STOP_COUNT`` keep their values, and the count goes on
-  counting.
+  counting. In Laager-FCE-W ``TIME`` keeps counting too.
 
 After the reset, the register side forwards no request until the core's
 acknowledge has fallen, and the core starts no access until it has seen the
