@@ -12,6 +12,7 @@
     "rtl/fce_first_bit.sv",
     "rtl/fce_classify.sv",
     "rtl/fce_matrix.sv",
+    "rtl/fce_population.sv",
     "rtl/fce_lane.sv",
     "rtl/fce_counters.sv",
     "rtl/fce_log.sv",

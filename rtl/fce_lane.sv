@@ -1,4 +1,7 @@
-module fce_lane (
+module fce_lane #(
+  parameter int LOG_BITS = 64,
+  parameter int CARRIED_BITS = LOG_BITS == 128 ? 96 : 64
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
@@ -24,10 +27,10 @@ module fce_lane (
   output logic [2:0]   s3_class0,
   output logic [2:0]   s3_class1,
   output logic         s3_link,
-  output logic [7:0]   s3_syndrome0,
-  output logic [7:0]   s3_syndrome1,
-  output logic [8:0]   s3_first,
-  output logic [31:0]  s3_tag
+  output logic [5:0]   s3_entry,
+
+  output logic                    log_valid,
+  output logic [CARRIED_BITS-1:0] log_record
 );
 
   logic [1087:0] matrix;
@@ -65,8 +68,6 @@ module fce_lane (
   logic s0_valid;
   logic s1_valid;
   logic s2_valid;
-
-  assign busy = s0_valid || s1_valid || s2_valid || s3_valid;
 
   logic lane_clk;
 
@@ -195,8 +196,12 @@ module fce_lane (
   end
 
   // s3 classify
-  logic [2:0] class0;
-  logic [2:0] class1;
+  logic [2:0]  class0;
+  logic [2:0]  class1;
+  logic [7:0]  s3_syndrome0;
+  logic [7:0]  s3_syndrome1;
+  logic [8:0]  s3_first;
+  logic [31:0] s3_tag;
 
   fce_classify u_classify0 (
     .zero(s2_zero0),
@@ -230,6 +235,62 @@ module fce_lane (
     s3_syndrome1 <= s2_syndrome1;
     s3_first <= s2_first;
     s3_tag <= s2_tag;
+  end
+
+  assign s3_entry = s3_tag[5:0];
+
+  logic [63:0] record;
+
+  assign record = {s3_first, s3_syndrome1, s3_syndrome0, s3_link, s3_class1, s3_class0, s3_tag};
+
+  // The wide record takes one more stage on the log path, in which the failing
+  // bit counts finish. Counters and stop still take the burst from s3.
+  if (LOG_BITS == 128) begin : g_wide
+    logic [15:0]  s2_link_bits;
+    logic [15:0]  s3_link_bits;
+    logic [7:0]   count0;
+    logic [7:0]   count1;
+    logic         s4_valid;
+    logic [95:0]  s4_record;
+
+    // link bits
+    always_ff @(posedge lane_clk) begin
+      s2_link_bits <= s1_error[287:272];
+      s3_link_bits <= s2_link_bits;
+    end
+
+    // failing bits, registered in s2 and s3, added up into s4
+    fce_population #(.WIDTH(136), .FIRST_CUT(4), .SECOND_CUT(8)) u_population0 (
+      .clk(lane_clk),
+      .bits(codeword0),
+      .count(count0)
+    );
+
+    fce_population #(.WIDTH(136), .FIRST_CUT(4), .SECOND_CUT(8)) u_population1 (
+      .clk(lane_clk),
+      .bits(codeword1),
+      .count(count1)
+    );
+
+    // s4 log stage, failing bursts only
+    always_ff @(posedge lane_clk) begin
+      if (reset)
+        s4_valid <= 1'b0;
+      else
+        s4_valid <= s3_valid && s3_fail;
+    end
+
+    always_ff @(posedge lane_clk) begin
+      s4_record <= {s3_link_bits, count1, count0, record};
+    end
+
+    assign busy = s0_valid || s1_valid || s2_valid || s3_valid || s4_valid;
+    assign log_valid = s4_valid;
+    assign log_record = s4_record;
+  end else begin : g_base
+    assign busy = s0_valid || s1_valid || s2_valid || s3_valid;
+    assign log_valid = s3_valid && s3_fail;
+    assign log_record = record;
   end
 
 endmodule

@@ -1,21 +1,24 @@
-module fce_log (
-  input  logic        clk,
-  input  logic        reset,
+module fce_log #(
+  parameter int LOG_BITS = 64,
+  parameter int WORD_BITS = $clog2(LOG_BITS / 32)
+) (
+  input  logic                 clk,
+  input  logic                 reset,
 
-  input  logic        burst_valid,
-  input  logic [63:0] record,
+  input  logic                 burst_valid,
+  input  logic [LOG_BITS-1:0]  record,
 
-  input  logic        empty_start,
-  input  logic        pop,
-  input  logic [7:0]  pop_slot,
-  input  logic        read_start,
-  input  logic        read_high,
-  output logic        read_done,
-  output logic [31:0] read_value,
+  input  logic                 empty_start,
+  input  logic                 pop,
+  input  logic [7:0]           pop_slot,
+  input  logic                 read_start,
+  input  logic [WORD_BITS-1:0] read_word,
+  output logic                 read_done,
+  output logic [31:0]          read_value,
 
-  output logic [8:0]  count,
-  output logic [7:0]  head,
-  output logic [15:0] dropped
+  output logic [8:0]           count,
+  output logic [7:0]           head,
+  output logic [15:0]          dropped
 );
 
   logic [7:0] tail;
@@ -51,16 +54,15 @@ module fce_log (
   end
 
   // memory port, a record write wins over a read
-  logic        read_pending;
-  logic        read_issue;
-  logic        read_launched;
-  logic        read_returned;
-  logic        read_high_q;
-  logic        ram_enable;
-  logic        ram_write;
-  logic [7:0]  ram_address;
-  logic [63:0] ram_write_data;
-  logic [63:0] ram_read_data;
+  logic                read_pending;
+  logic                read_issue;
+  logic                read_launched;
+  logic                read_returned;
+  logic                ram_enable;
+  logic                ram_write;
+  logic [7:0]          ram_address;
+  logic [LOG_BITS-1:0] ram_write_data;
+  logic [LOG_BITS-1:0] ram_read_data;
 
   assign read_issue = read_pending && !push;
 
@@ -79,7 +81,7 @@ module fce_log (
     ram_write_data <= record;
   end
 
-  fce_log_ram u_ram (
+  fce_log_ram #(.WIDTH(LOG_BITS)) u_ram (
     .clk(clk),
     .enable(ram_enable),
     .write(ram_write),
@@ -106,11 +108,31 @@ module fce_log (
     end
   end
 
+  // word select, the upper half only in 128-bit records
+  logic        read_high_q;
+  logic [63:0] read_half;
+
   always_ff @(posedge clk) begin
     if (read_start)
-      read_high_q <= read_high;
+      read_high_q <= read_word[0];
+  end
+
+  if (LOG_BITS == 128) begin : g_wide
+    logic read_upper_q;
+
+    always_ff @(posedge clk) begin
+      if (read_start)
+        read_upper_q <= read_word[1];
+    end
+
+    assign read_half = read_upper_q ? ram_read_data[127:64] : ram_read_data[63:0];
+  end else begin : g_base
+    assign read_half = ram_read_data;
+  end
+
+  always_ff @(posedge clk) begin
     if (read_returned)
-      read_value <= read_high_q ? ram_read_data[63:32] : ram_read_data[31:0];
+      read_value <= read_high_q ? read_half[63:32] : read_half[31:0];
     else
       read_value <= 32'd0;
   end

@@ -1,5 +1,7 @@
 module fce_regs #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int LOG_BITS = 64,
+  parameter int WORD_BITS = $clog2(LOG_BITS / 32)
 ) (
   input  logic                clk,
   input  logic                reset,
@@ -43,12 +45,14 @@ module fce_regs #(
   output logic [LANES-1:0]    log_pop,
   output logic [7:0]          log_pop_slot,
   output logic [LANES-1:0]    log_read_start,
-  output logic                log_read_high,
+  output logic [WORD_BITS-1:0] log_read_word,
   input  logic [LANES-1:0]    log_read_done,
   input  logic [32*LANES-1:0] log_read_value,
   input  logic [9*LANES-1:0]  log_count,
   input  logic [8*LANES-1:0]  log_head,
-  input  logic [16*LANES-1:0] log_dropped
+  input  logic [16*LANES-1:0] log_dropped,
+
+  output logic [31:0]         stamp_count
 );
 
   typedef enum logic [2:0] {
@@ -60,7 +64,8 @@ module fce_regs #(
   } state_t;
 
   // PLAIN has no effect in the sequencer: a read of a write-only register, and
-  // every access to the stop limit and count, whose own select picks the word.
+  // every access to the stop limit, the stop count and the time, whose own
+  // select picks the word.
   typedef enum logic [3:0] {
     UNMAPPED,
     PLAIN,
@@ -153,6 +158,7 @@ module fce_regs #(
             4'd6: decoded = write_q ? CLEAR : PLAIN;
             4'd7: decoded = PLAIN;
             4'd8: decoded = write_q ? UNMAPPED : PLAIN;
+            4'd9: decoded = LOG_BITS == 128 ? PLAIN : UNMAPPED;
             default: decoded = UNMAPPED;
           endcase
         end
@@ -175,6 +181,8 @@ module fce_regs #(
             8'd2: decoded = write_q ? UNMAPPED : LOG_RECORD;
             8'd3: decoded = write_q ? UNMAPPED : LOG_RECORD;
             8'd4: decoded = write_q ? LOG_POP : PLAIN;
+            8'd5: decoded = write_q || LOG_BITS != 128 ? UNMAPPED : LOG_RECORD;
+            8'd6: decoded = write_q || LOG_BITS != 128 ? UNMAPPED : LOG_RECORD;
             default: decoded = UNMAPPED;
           endcase
         end
@@ -364,9 +372,11 @@ module fce_regs #(
     end
   end
 
-  // stop limit and count select, set with the kind
-  logic limit_select;
-  logic count_select;
+  // stop limit, count and time select, set with the kind
+  logic        limit_select;
+  logic        count_select;
+  logic        time_select;
+  logic [31:0] time_count;
 
   always_ff @(posedge clk) begin
     if (reset || port_reset_sync) begin
@@ -376,6 +386,67 @@ module fce_regs #(
       limit_select <= address_q == 16'h0007;
       count_select <= address_q == 16'h0008;
     end
+  end
+
+  // cycle count and record word, 128-bit records only
+  if (LOG_BITS == 128) begin : g_wide
+    always_ff @(posedge clk) begin
+      if (reset || port_reset_sync)
+        time_select <= 1'b0;
+      else if (state == DECODE)
+        time_select <= address_q == 16'h0009;
+    end
+
+    // The count starts one cycle after the core reset ends, so it is 0 in the
+    // first cycle outside reset as well.
+    logic time_hold;
+
+    always_ff @(posedge clk) begin
+      time_hold <= reset;
+    end
+
+    logic time_write;
+
+    assign time_write = commit && time_select && write_q;
+
+    always_ff @(posedge clk) begin
+      if (reset || time_hold)
+        time_count <= 32'd0;
+      else if (time_write)
+        time_count <= write_data_q;
+      else
+        time_count <= time_count + 32'd1;
+    end
+
+    // The logs take their stamps at the record write from a second count that
+    // runs five edges behind the time, loads included, so that no lane carries
+    // a stamp down its pipeline. The written value still stands in
+    // write_data_q at the late load, since the next access starts tens of
+    // cycles later.
+    logic [4:0] time_written;
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        time_written <= 5'd0;
+      else
+        time_written <= {time_written[3:0], time_write};
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset || time_hold)
+        stamp_count <= -32'd5;
+      else if (time_written[4])
+        stamp_count <= write_data_q;
+      else
+        stamp_count <= stamp_count + 32'd1;
+    end
+
+    assign log_read_word = {address_q[2], address_q[2] ^ address_q[0]};
+  end else begin : g_base
+    assign time_select = 1'b0;
+    assign time_count = 32'd0;
+    assign stamp_count = 32'd0;
+    assign log_read_word = address_q[0];
   end
 
   // The word of the other kinds stays a signal of its own, so that the stop
@@ -389,7 +460,7 @@ module fce_regs #(
       STOP_STATUS: kind_result = stop_word;
       STATUS: kind_result = status_word;
       ERROR: kind_result = {28'd0, error};
-      CONFIG: kind_result = 32'(LANES);
+      CONFIG: kind_result = {27'd0, LOG_BITS == 128, 4'(LANES)};
       MATRIX_READ: kind_result = lane_matrix;
       COUNTER: kind_result = lane_counter;
       LOG_STATUS: kind_result = lane_log_status;
@@ -404,6 +475,8 @@ module fce_regs #(
       result <= {16'd0, stop_limit};
     else if (count_select)
       result <= {16'd0, stop_count};
+    else if (time_select)
+      result <= time_count;
     else
       result <= kind_result;
   end
@@ -420,7 +493,6 @@ module fce_regs #(
   assign matrix_data = write_data_q;
   assign probe_entry = address_q[7:2];
   assign probe_counter = address_q[1:0];
-  assign log_read_high = address_q[0];
   assign log_pop_slot = write_data_q[7:0];
 
   // core side of the handshake, reset by the register port only

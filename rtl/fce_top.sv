@@ -1,5 +1,6 @@
 module fce_top #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int LOG_BITS = 64
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -23,6 +24,9 @@ module fce_top #(
   input  logic [15:0]          scan_in,
   output logic [15:0]          scan_out
 );
+
+  localparam int WORD_BITS = $clog2(LOG_BITS / 32);
+  localparam int CARRIED_BITS = LOG_BITS == 128 ? 96 : 64;
 
   // chains are stitched in the layout
   assign scan_out = 16'd0;
@@ -90,14 +94,15 @@ module fce_top #(
   logic [LANES-1:0]    log_pop;
   logic [7:0]          log_pop_slot;
   logic [LANES-1:0]    log_read_start;
-  logic                log_read_high;
+  logic [WORD_BITS-1:0] log_read_word;
   logic [LANES-1:0]    log_read_done;
   logic [32*LANES-1:0] log_read_value;
   logic [9*LANES-1:0]  log_count;
   logic [8*LANES-1:0]  log_head;
   logic [16*LANES-1:0] log_dropped;
+  logic [31:0]         stamp_count;
 
-  fce_regs #(.LANES(LANES)) u_regs (
+  fce_regs #(.LANES(LANES), .LOG_BITS(LOG_BITS)) u_regs (
     .clk(clk),
     .reset(control_reset),
     .scan_en(scan_en),
@@ -134,12 +139,13 @@ module fce_top #(
     .log_pop(log_pop),
     .log_pop_slot(log_pop_slot),
     .log_read_start(log_read_start),
-    .log_read_high(log_read_high),
+    .log_read_word(log_read_word),
     .log_read_done(log_read_done),
     .log_read_value(log_read_value),
     .log_count(log_count),
     .log_head(log_head),
-    .log_dropped(log_dropped)
+    .log_dropped(log_dropped),
+    .stamp_count(stamp_count)
   );
 
   logic [LANES-1:0]   s3_valid;
@@ -149,14 +155,14 @@ module fce_top #(
   logic [LANES-1:0]   s3_link;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic        pipeline_busy;
-    logic        counters_busy;
-    logic [7:0]  syndrome0;
-    logic [7:0]  syndrome1;
-    logic [8:0]  first;
-    logic [31:0] tag;
+    logic                    pipeline_busy;
+    logic                    counters_busy;
+    logic [5:0]              entry;
+    logic                    record_valid;
+    logic [CARRIED_BITS-1:0] carried;
+    logic [LOG_BITS-1:0]     record;
 
-    fce_lane u_lane (
+    fce_lane #(.LOG_BITS(LOG_BITS)) u_lane (
       .clk(clk),
       .reset(lane_reset[l]),
       .scan_en(scan_en),
@@ -179,11 +185,17 @@ module fce_top #(
       .s3_class0(s3_class0[3*l +: 3]),
       .s3_class1(s3_class1[3*l +: 3]),
       .s3_link(s3_link[l]),
-      .s3_syndrome0(syndrome0),
-      .s3_syndrome1(syndrome1),
-      .s3_first(first),
-      .s3_tag(tag)
+      .s3_entry(entry),
+      .log_valid(record_valid),
+      .log_record(carried)
     );
+
+    // the stamp joins the record at the log
+    if (LOG_BITS == 128) begin : g_stamp
+      assign record = {carried[95:64], stamp_count, carried[63:0]};
+    end else begin : g_plain
+      assign record = carried;
+    end
 
     fce_counters u_counters (
       .clk(clk),
@@ -191,7 +203,7 @@ module fce_top #(
       .burst_valid(s3_valid[l]),
       .class0(s3_class0[3*l +: 3]),
       .class1(s3_class1[3*l +: 3]),
-      .entry(tag[5:0]),
+      .entry(entry),
       .clear_start(counter_clear[l]),
       .clearing(lane_clearing[l]),
       .busy(counters_busy),
@@ -202,16 +214,16 @@ module fce_top #(
       .probe_value(probe_value[32*l +: 32])
     );
 
-    fce_log u_log (
+    fce_log #(.LOG_BITS(LOG_BITS)) u_log (
       .clk(clk),
       .reset(lane_reset[l]),
-      .burst_valid(s3_valid[l] && s3_fail[l]),
-      .record({first, syndrome1, syndrome0, s3_link[l], s3_class1[3*l +: 3], s3_class0[3*l +: 3], tag}),
+      .burst_valid(record_valid),
+      .record(record),
       .empty_start(log_empty[l]),
       .pop(log_pop[l]),
       .pop_slot(log_pop_slot),
       .read_start(log_read_start[l]),
-      .read_high(log_read_high),
+      .read_word(log_read_word),
       .read_done(log_read_done[l]),
       .read_value(log_read_value[32*l +: 32]),
       .count(log_count[9*l +: 9]),
