@@ -7,6 +7,13 @@ package fce_ref_pkg;
   localparam int LOG_SLOTS = 256;
   localparam int COUNTER_RETRY_CYCLES = 64;
 
+`ifdef FCE_WIDE
+  localparam int LOG_BITS = 128;
+`else
+  localparam int LOG_BITS = 64;
+`endif
+  localparam bit WIDE = (LOG_BITS == 128);
+
   // class codes
   localparam bit [2:0] CLASS_CLEAN = 3'd0;
   localparam bit [2:0] CLASS_CORRECTABLE = 3'd1;
@@ -24,6 +31,7 @@ package fce_ref_pkg;
   localparam bit [15:0] ADDR_CLEAR = 16'h0006;
   localparam bit [15:0] ADDR_STOP_LIMIT = 16'h0007;
   localparam bit [15:0] ADDR_STOP_COUNT = 16'h0008;
+  localparam bit [15:0] ADDR_TIME = 16'h0009;
   localparam bit [15:0] ADDR_MATRIX = 16'h1000;
   localparam bit [15:0] ADDR_COUNTER = 16'h2000;
   localparam bit [15:0] ADDR_LOG = 16'h3000;
@@ -32,10 +40,13 @@ package fce_ref_pkg;
   localparam bit [7:0] LOG_RECORD_LO = 8'h02;
   localparam bit [7:0] LOG_RECORD_HI = 8'h03;
   localparam bit [7:0] LOG_POP = 8'h04;
+  localparam bit [7:0] LOG_RECORD_STAMP = 8'h05;
+  localparam bit [7:0] LOG_RECORD_COUNT = 8'h06;
 
   localparam bit [31:0] COUNTER_RETRY = 32'h8000_0000;
   localparam bit [15:0] STOP_COUNT_MAX = 16'hffff;
   localparam int STOP_STATES_LIMIT = 4096;
+  localparam longint TIME_NEVER = 64'h7fff_ffff_ffff_ffff;
 
   // error flags
   localparam int ERROR_ENABLE_REFUSED = 0;
@@ -60,6 +71,9 @@ package fce_ref_pkg;
     bit link;
     bit fail;
     bit [8:0] first_bit;
+    bit [7:0] weight0;
+    bit [7:0] weight1;
+    longint stamp_edge;
   } burst_result_t;
 
   function automatic bit [15:0] counter_address(int lane, int entry, int counter);
@@ -106,6 +120,15 @@ package fce_ref_pkg;
 
   function automatic bit [63:0] log_record(burst_result_t r);
     return {r.first_bit, r.syndrome1, r.syndrome0, r.link, r.class1, r.class0, r.tag};
+  endfunction
+
+  // bits 127:96 of a wide record
+  function automatic bit [31:0] record_counts(burst_result_t r);
+    return {r.error[287:272], r.weight1, r.weight0};
+  endfunction
+
+  function automatic bit [127:0] wide_record(burst_result_t r, bit [31:0] stamp);
+    return {record_counts(r), stamp, log_record(r)};
   endfunction
 
   function automatic bit stop_request(burst_result_t r, bit [4:0] mask);
@@ -195,6 +218,9 @@ package fce_ref_pkg;
       r.class0 = classify(c0, r.syndrome0);
       r.class1 = classify(c1, r.syndrome1);
       r.link = (r.error[287:272] != 0);
+      r.weight0 = 8'($countones(c0));
+      r.weight1 = 8'($countones(c1));
+      r.stamp_edge = 0;
       r.fail = r.link || (r.class0 != CLASS_CLEAN) || (r.class1 != CLASS_CLEAN);
       r.first_bit = '0;
       if (r.fail) begin
@@ -208,7 +234,7 @@ package fce_ref_pkg;
 
   class fce_lane_model;
     bit [15:0] counter[ENTRIES][4];
-    bit [63:0] record[LOG_SLOTS];
+    burst_result_t record[LOG_SLOTS];
     bit [7:0] log_head;
     int log_count;
     bit [15:0] log_dropped;
@@ -217,7 +243,7 @@ package fce_ref_pkg;
       clear_counters();
       clear_log();
       foreach (record[i])
-        record[i] = '0;
+        record[i] = '{default: '0};
     endfunction
 
     function void clear_counters();
@@ -251,7 +277,7 @@ package fce_ref_pkg;
           log_dropped++;
         return;
       end
-      record[8'(log_head + log_count)] = log_record(r);
+      record[8'(log_head + log_count)] = r;
       log_count++;
     endfunction
 
@@ -263,7 +289,11 @@ package fce_ref_pkg;
     endfunction
 
     function bit [63:0] oldest();
-      return (log_count > 0) ? record[log_head] : 64'h0;
+      return (log_count > 0) ? log_record(record[log_head]) : 64'h0;
+    endfunction
+
+    function bit [31:0] oldest_counts();
+      return (log_count > 0) ? record_counts(record[log_head]) : 32'h0;
     endfunction
 
     function bit [31:0] log_status();
@@ -369,6 +399,14 @@ package fce_ref_pkg;
     endfunction
   endclass
 
+  // One load of TIME, which holds value after the edge at which the load acted.
+  // Each entry of edges is an edge at which it may have acted, and TIME_NEVER
+  // stands for a write that a register-port reset may have cut before it acted.
+  class fce_time_load;
+    bit [31:0] value;
+    longint edges[$];
+  endclass
+
   class fce_model;
     fce_matrix matrix;
     bit [31:0] lane_copy[LANES][MATRIX_WORDS];
@@ -384,6 +422,7 @@ package fce_ref_pkg;
     bit stop_reading;
     bit [15:0] stop_read_addr;
     fce_lane_model lane[LANES];
+    fce_time_load time_loads[$];
 
     function new();
       matrix = new();
@@ -413,6 +452,153 @@ package fce_ref_pkg;
         lane[i].clear_counters();
         lane[i].clear_log();
       end
+      time_restart(TIME_NEVER);
+    endfunction
+
+    // time stamps
+
+    function void time_restart(longint zero_edge);
+      time_loads.delete();
+      time_load(32'h0, zero_edge, zero_edge, 1'b0);
+    endfunction
+
+    function void time_load(bit [31:0] value, longint first, longint last, bit maybe_never);
+      fce_time_load load;
+      load = new();
+      load.value = value;
+      if (first == TIME_NEVER)
+        load.edges.push_back(TIME_NEVER);
+      else
+        for (longint e = first; e <= last; e++)
+          load.edges.push_back(e);
+      if (maybe_never)
+        load.edges.push_back(TIME_NEVER);
+      time_loads.push_back(load);
+    endfunction
+
+    // can TIME hold value after edge k, under loads 0 to j
+    function bit time_fits(int j, longint k, bit [31:0] value);
+      bit later;
+      if (j < 0)
+        return 1'b0;
+      later = 1'b0;
+      foreach (time_loads[j].edges[i]) begin
+        if (time_loads[j].edges[i] > k)
+          later = 1'b1;
+        else if (time_loads[j].value + 32'(k - time_loads[j].edges[i]) == value)
+          return 1'b1;
+      end
+      return later && time_fits(j - 1, k, value);
+    endfunction
+
+    function void time_narrow(int j, longint k, bit [31:0] value);
+      longint kept[$];
+      bit lower;
+      bit acted;
+      if (j < 0)
+        return;
+      lower = time_fits(j - 1, k, value);
+      acted = 1'b0;
+      foreach (time_loads[j].edges[i]) begin
+        if (time_loads[j].edges[i] > k) begin
+          if (lower)
+            kept.push_back(time_loads[j].edges[i]);
+        end else if (time_loads[j].value + 32'(k - time_loads[j].edges[i]) == value) begin
+          kept.push_back(time_loads[j].edges[i]);
+          acted = 1'b1;
+        end
+      end
+      time_loads[j].edges = kept;
+      if (!acted)
+        time_narrow(j - 1, k, value);
+    endfunction
+
+    // TIME seen as value after one of the edges first to last; keeps the
+    // load edges that allow it
+    function bit time_observe(longint first, longint last, bit [31:0] value);
+      longint kept[$];
+      longint e;
+      bit found;
+      int top;
+      top = time_loads.size() - 1;
+      if (first == last) begin
+        if (!time_fits(top, first, value))
+          return 1'b0;
+        time_narrow(top, first, value);
+        return 1'b1;
+      end
+      foreach (time_loads[top].edges[i]) begin
+        e = time_loads[top].edges[i];
+        found = 1'b0;
+        for (longint k = first; k <= last && !found; k++)
+          if (e <= k)
+            found = (time_loads[top].value + 32'(k - e) == value);
+          else
+            found = time_fits(top - 1, k, value);
+        if (found)
+          kept.push_back(e);
+      end
+      if (kept.size() == 0)
+        return 1'b0;
+      time_loads[top].edges = kept;
+      return 1'b1;
+    endfunction
+
+    // value after edge k with every load at its earliest or latest edge
+    function bit [31:0] time_value(longint k, bit latest);
+      longint e;
+      for (int j = time_loads.size() - 1; j >= 0; j--) begin
+        e = latest ? time_loads[j].edges[$] : time_loads[j].edges[0];
+        if (latest && e == TIME_NEVER && time_loads[j].edges.size() > 1)
+          e = time_loads[j].edges[time_loads[j].edges.size() - 2];
+        if (e <= k)
+          return time_loads[j].value + 32'(k - e);
+      end
+      return '0;
+    endfunction
+
+    function string time_text(longint first, longint last);
+      bit [31:0] low;
+      bit [31:0] high;
+      low = time_value(first, 1'b1);
+      high = time_value(last, 1'b0);
+      if (first == last && low == high)
+        return $sformatf("%h", low);
+      return $sformatf("%h to %h", low, high);
+    endfunction
+
+    function bit time_resolved();
+      return time_loads[$].edges.size() == 1;
+    endfunction
+
+    function bit stamp_observe(int l, bit [31:0] value);
+      longint k;
+      if (lane[l].log_count == 0)
+        return value == 0;
+      k = lane[l].record[lane[l].log_head].stamp_edge;
+      return time_observe(k, k, value);
+    endfunction
+
+    function string stamp_text(int l);
+      if (lane[l].log_count == 0)
+        return "00000000";
+      return time_text(lane[l].record[lane[l].log_head].stamp_edge, lane[l].record[lane[l].log_head].stamp_edge);
+    endfunction
+
+    // one word of lane l's oldest record against the model, with its expected text
+    function bit record_word_fits(int l, bit [7:0] offset, bit [31:0] rdata, output string expected);
+      bit [31:0] value;
+      case (offset)
+        LOG_RECORD_LO: value = lane[l].oldest()[31:0];
+        LOG_RECORD_HI: value = lane[l].oldest()[63:32];
+        LOG_RECORD_COUNT: value = lane[l].oldest_counts();
+        default: begin
+          expected = stamp_text(l);
+          return stamp_observe(l, rdata);
+        end
+      endcase
+      expected = $sformatf("%h", value);
+      return rdata == value;
     endfunction
 
     function bit matrix_complete();
@@ -630,7 +816,7 @@ package fce_ref_pkg;
       offset = addr[7:0];
       case (region)
         4'h0: begin
-          if (addr[11:0] > 12'h008)
+          if (addr[11:0] > (WIDE ? 12'h009 : 12'h008))
             return 1'b0;
           if (we && (addr == ADDR_STATUS || addr == ADDR_CONFIG || addr == ADDR_STOP_COUNT))
             return 1'b0;
@@ -639,7 +825,7 @@ package fce_ref_pkg;
         4'h1: return (offset < MATRIX_WORDS) && (we || l < LANES);
         4'h2: return !we && l < LANES;
         4'h3: begin
-          if (l >= LANES || offset > LOG_POP)
+          if (l >= LANES || offset > (WIDE ? LOG_RECORD_COUNT : LOG_POP))
             return 1'b0;
           return we ? (offset == LOG_POP) : 1'b1;
         end
@@ -676,7 +862,7 @@ package fce_ref_pkg;
             ADDR_STOP_COUNT: return stop_states[0].register(addr);
             ADDR_STATUS: return status();
             ADDR_ERROR: return 32'(error_flags);
-            ADDR_CONFIG: return 32'(LANES);
+            ADDR_CONFIG: return WIDE ? 32'(LANES) | 32'h10 : 32'(LANES);
             default: return '0;
           endcase
         end
@@ -688,6 +874,8 @@ package fce_ref_pkg;
             LOG_DROPPED: return 32'(lane[l].log_dropped);
             LOG_RECORD_LO: return lane[l].oldest()[31:0];
             LOG_RECORD_HI: return lane[l].oldest()[63:32];
+            LOG_RECORD_STAMP: return (lane[l].log_count > 0) ? time_value(lane[l].record[lane[l].log_head].stamp_edge, 1'b0) : '0;
+            LOG_RECORD_COUNT: return lane[l].oldest_counts();
             default: return '0;
           endcase
         end

@@ -31,7 +31,11 @@ module fce_scan_tb;
 
   // Both clock ports take the one shift clock net, so that the lockup latch
   // sees the two domains on exactly the same edge.
+`ifdef FCE_WIDE
+  fce_wide_top dut (
+`else
   fce_top dut (
+`endif
     .clk(shift_clk),
     .rst_n(rst_n),
     .rd_valid(rd_valid),

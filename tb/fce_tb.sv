@@ -58,7 +58,11 @@ module fce_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
+`ifdef FCE_WIDE
+  fce_wide_top dut (
+`else
   fce_top dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .rd_valid(rd_valid),
@@ -375,6 +379,7 @@ module fce_tb;
     p.capture_edge = edge_now + 1;
     p.mode = core_in_reset(edge_now + 1) ? MODE_DROP : lane_mode[l];
     p.result = model.compare(burst.received, burst.expected, burst.tag);
+    p.result.stamp_edge = edge_now;
     if (p.mode == MODE_INFER && !p.result.fail)
       fail($sformatf("lane %0d: bench drove a passing burst while acceptance is uncertain", l));
     pending[l].push_back(p);
@@ -411,6 +416,8 @@ module fce_tb;
       check_hold(l);
 `endif
     check_stop();
+    if (reset_released && edge_now == reset_high_edge + 2)
+      model.time_restart(edge_now);
     drive_reset();
     for (int l = 0; l < L; l++)
       drive_lane(l);
@@ -549,6 +556,30 @@ module fce_tb;
       fail($sformatf("read of %h returned %h, expected %s", addr, rdata, expected));
   endtask
 
+  // TIME reads return the count of the second edge before the one at which
+  // they act, and a write may act at any edge of its access
+  task automatic time_read(output bit [31:0] rdata);
+    string expected;
+    reg_transfer(1'b0, ADDR_TIME, 0, rdata);
+    expected = model.time_text(longint'(access_raise_edge) - 1, longint'(edge_now) - 2);
+    if (!model.time_observe(longint'(access_raise_edge) - 1, longint'(edge_now) - 2, rdata))
+      fail($sformatf("TIME read %h, expected %s", rdata, expected));
+  endtask
+
+  task automatic time_write(bit [31:0] value);
+    bit [31:0] rdata;
+    reg_transfer(1'b1, ADDR_TIME, value, rdata);
+    if (rdata != 0)
+      fail($sformatf("write of %h returned data %h", ADDR_TIME, rdata));
+    model.time_load(value, longint'(access_raise_edge) + 1, longint'(edge_now), 1'b0);
+  endtask
+
+  function automatic void check_record_word(int l, bit [7:0] offset, bit [31:0] rdata);
+    string expected;
+    if (!model.record_word_fits(l, offset, rdata, expected))
+      fail($sformatf("lane %0d record word %0d read %h, expected %s", l, offset, rdata, expected));
+  endfunction
+
   // Acceptance is uncertain for some cycles around an enable change, because the write
   // crosses from reg_clk. Only failing bursts are driven then, and fail_valid tells.
   function automatic void set_lane_modes(bit [L-1:0] changing, accept_mode_t mode_for_set, bit [L-1:0] value);
@@ -577,6 +608,10 @@ module fce_tb;
   function automatic void check_read(bit [15:0] addr, bit [31:0] rdata);
     bit [31:0] expected;
     bit [31:0] mask;
+    if (WIDE && addr[15:12] == 4'h3 && addr[11:8] < L && addr[7:0] == LOG_RECORD_STAMP) begin
+      check_record_word(int'(addr[11:8]), addr[7:0], rdata);
+      return;
+    end
     expected = model.read_register(addr);
     mask = read_mask(addr);
     if (((rdata ^ expected) & mask) != 0)
@@ -609,6 +644,14 @@ module fce_tb;
     bit stop_write;
     if (access.kind != ACCESS_WRITE && access.kind != ACCESS_RECORD && model.is_stop_register(access.addr)) begin
       stop_read(access.addr, rdata);
+      host_result = rdata;
+      return;
+    end
+    if (WIDE && access.addr == ADDR_TIME && access.kind != ACCESS_RECORD) begin
+      if (access.kind == ACCESS_WRITE)
+        time_write(access.data);
+      else
+        time_read(rdata);
       host_result = rdata;
       return;
     end
@@ -651,6 +694,12 @@ module fce_tb;
           reg_transfer(1'b0, log_address(access.data, LOG_RECORD_HI), 0, rdata);
           if (rdata != record[63:32])
             fail($sformatf("lane %0d record bits 63:32 %h, expected %h", access.data, rdata, record[63:32]));
+          if (WIDE) begin
+            reg_transfer(1'b0, log_address(access.data, LOG_RECORD_STAMP), 0, rdata);
+            check_record_word(access.data, LOG_RECORD_STAMP, rdata);
+            reg_transfer(1'b0, log_address(access.data, LOG_RECORD_COUNT), 0, rdata);
+            check_record_word(access.data, LOG_RECORD_COUNT, rdata);
+          end
         end
       end
       default:
@@ -807,6 +856,15 @@ module fce_tb;
       end
   endtask
 
+  task automatic check_record(int l);
+    read_check(log_address(l, LOG_RECORD_LO));
+    read_check(log_address(l, LOG_RECORD_HI));
+    if (WIDE) begin
+      read_check(log_address(l, LOG_RECORD_STAMP));
+      read_check(log_address(l, LOG_RECORD_COUNT));
+    end
+  endtask
+
   task automatic drain_log(int l, int limit);
     int count;
     read_check(log_address(l, LOG_STATUS));
@@ -815,8 +873,7 @@ module fce_tb;
     if (limit >= 0 && count > limit)
       count = limit;
     repeat (count) begin
-      read_check(log_address(l, LOG_RECORD_LO));
-      read_check(log_address(l, LOG_RECORD_HI));
+      check_record(l);
       write_reg(log_address(l, LOG_POP), 32'(model.lane[l].log_head));
     end
     read_check(log_address(l, LOG_STATUS));
@@ -958,6 +1015,7 @@ module fce_tb;
       "registers": test_registers(image);
       "stop_limit": test_stop_limit(image);
       "stop_exclusion": test_stop_exclusion(image);
+      "wide": test_wide(image);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

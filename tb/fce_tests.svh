@@ -1,3 +1,8 @@
+  // first unused addresses above the control registers and the log words
+  localparam bit [15:0] UNUSED_CONTROL = WIDE ? 16'h000a : 16'h0009;
+  localparam bit [15:0] UNUSED_LOG = WIDE ? 16'h3007 : 16'h3005;
+  localparam bit [7:0] RECORD_WORDS[4] = '{LOG_RECORD_LO, LOG_RECORD_HI, LOG_RECORD_STAMP, LOG_RECORD_COUNT};
+
   // host traffic while bursts run
 
   task automatic live_access(int step);
@@ -330,8 +335,7 @@
     end
 
     phase("empty log");
-    read_check(log_address(2, LOG_RECORD_LO));
-    read_check(log_address(2, LOG_RECORD_HI));
+    check_record(2);
     write_reg(log_address(2, LOG_POP), 32'h0);
     read_check(log_address(2, LOG_STATUS));
 
@@ -342,8 +346,7 @@
     read_check(log_address(0, LOG_STATUS));
     for (int i = 0; i < LOG_SLOTS; i++) begin
       head = model.lane[0].log_head;
-      read_check(log_address(0, LOG_RECORD_LO));
-      read_check(log_address(0, LOG_RECORD_HI));
+      check_record(0);
       write_reg(log_address(0, LOG_POP), 32'(head));
       if (i % 64 == 5) begin
         write_reg(log_address(0, LOG_POP), 32'(head));
@@ -352,8 +355,7 @@
     end
     read_check(log_address(0, LOG_STATUS));
     read_check(log_address(0, LOG_DROPPED));
-    read_check(log_address(0, LOG_RECORD_LO));
-    read_check(log_address(0, LOG_RECORD_HI));
+    check_record(0);
 
     phase("wrap and pop under traffic");
     for (int i = 0; i < 60; i++) begin
@@ -383,7 +385,7 @@
     write_reg(ADDR_CLEAR, 32'h0000_0200);
     read_check(ADDR_ERROR);
     read_check(log_address(1, LOG_STATUS));
-    read_check(log_address(1, LOG_RECORD_LO));
+    check_record(1);
     read_check(log_address(0, LOG_DROPPED));
     drain_log(3, -1);
     set_lanes('1);
@@ -392,8 +394,9 @@
     wait_quiet();
     drain_log(1, -1);
 
-    // The upper word holds the first failing bit, so it is read alone. Half
-    // of the bursts also fail above that bit, where the lower half must win.
+    // The upper word holds the first failing bit, so it is read alone, with
+    // every word of one record in 16. Half of the bursts also fail above that
+    // bit, where the lower half must win.
     phase("first failing bit at every position");
     for (int half = 0; half < 2; half++) begin
       for (int l = 0; l < L; l++)
@@ -402,7 +405,10 @@
       wait_quiet();
       for (int l = 0; l < L; l++) begin
         repeat (model.lane[l].log_count) begin
-          read_check(log_address(l, LOG_RECORD_HI));
+          if (WIDE && model.lane[l].log_head % 16 == 0)
+            check_record(l);
+          else
+            read_check(log_address(l, LOG_RECORD_HI));
           write_reg(log_address(l, LOG_POP), 32'(model.lane[l].log_head));
         end
         read_check(log_address(l, LOG_STATUS));
@@ -515,6 +521,8 @@
     start_up(image, '1);
     write_reg(ADDR_STOP_MASK, 32'h1f);
     traffic('1, workload_mix(30));
+    if (WIDE)
+      write_reg(ADDR_TIME, 32'hc000_0000);
     live_until(edge_now + 300);
 
     phase("request during core reset");
@@ -536,6 +544,8 @@
     if (ack_rises != rises + 1)
       fail($sformatf("%0d acknowledges for one access", ack_rises - rises));
     check_control();
+    if (WIDE)
+      read_check(ADDR_TIME);
     read_check(ADDR_CONFIG);
     for (int l = 0; l < L; l++) begin
       read_check(log_address(l, LOG_STATUS));
@@ -561,6 +571,16 @@
     write_reg(ADDR_STOP_MASK, 32'h11);
     read_check(ADDR_STOP_MASK);
     check_control();
+    if (WIDE) begin
+      write_reg(ADDR_TIME, 32'h7fff_fff0);
+      @(negedge clk);
+      core_reset_hold = 3;
+      while (rst_n !== 1'b1)
+        @(negedge clk);
+      @(negedge reg_clk);
+      read_check(ADDR_TIME);
+      read_check(ADDR_TIME);
+    end
 
     phase("traffic after core reset");
     program_matrix(image);
@@ -574,7 +594,7 @@
     for (int delay = 0; delay < 24; delay++) begin
       rises = ack_rises;
       trial_start = edge_now;
-      host_raise(1'b0, 16'h0009, 0);
+      host_raise(1'b0, UNUSED_CONTROL, 0);
       repeat (delay) @(negedge clk);
       core_reset_hold = 2;
       host_wait_ack(ACCESS_LIMIT, seen);
@@ -672,10 +692,18 @@
     bit [31:0] rdata;
     bit [31:0] word;
     bit [135:0] pair;
+    bit [7:0] cut_word;
+    bit [7:0] next_word;
     fce_matrix changed;
     start_up(image, '1);
     write_reg(ADDR_STOP_MASK, 32'h0a);
     traffic(4'b1001, workload_mix(10));
+    if (WIDE) begin
+      write_reg(ADDR_TIME, 32'h4000_0000);
+      read_check(ADDR_TIME);
+      reg_reset_pulse(2);
+      read_check(ADDR_TIME);
+    end
 
     phase("waiting record read cut by reset");
     for (int variant = 0; variant < 2; variant++) begin
@@ -699,8 +727,7 @@
       read_check(log_address(l, LOG_STATUS));
       read_check(log_address(l, LOG_DROPPED));
       for (int i = 0; i < 4; i++) begin
-        read_check(log_address(l, LOG_RECORD_LO));
-        read_check(log_address(l, LOG_RECORD_HI));
+        check_record(l);
         write_reg(log_address(l, LOG_POP), 32'(model.lane[l].log_head));
       end
       read_check(log_address(l, LOG_STATUS));
@@ -708,11 +735,15 @@
 
     phase("lost acknowledges");
     for (int delay = 1; delay <= 6; delay++) begin
-      host_raise(1'b0, log_address(1, LOG_RECORD_HI), 0);
+      host_raise(1'b0, log_address(1, WIDE ? RECORD_WORDS[delay % 4] : LOG_RECORD_HI), 0);
       host_wait(delay);
       reg_reset_pulse(2);
       read_check(log_address(1, LOG_RECORD_HI));
       read_check(log_address(1, LOG_RECORD_LO));
+      if (WIDE) begin
+        read_check(log_address(1, LOG_RECORD_STAMP));
+        read_check(log_address(1, LOG_RECORD_COUNT));
+      end
     end
     for (int delay = 1; delay <= 6; delay++) begin
       head = model.lane[1].log_head;
@@ -810,17 +841,19 @@
     phase("cut record read against the next read");
     for (int l = 0; l < L; l++)
       for (int delay = 10; delay < 28; delay++) begin
+        cut_word = WIDE ? RECORD_WORDS[delay % 4] : LOG_RECORD_LO;
+        next_word = WIDE ? RECORD_WORDS[(delay + l + 1) % 4] : LOG_RECORD_HI;
         write_reg(ADDR_CLEAR, 32'(1 << (8 + l)));
         set_lanes(L'(1 << l));
         traffic_on[l] = 1'b1;
         lane_mix[l] = failing_mix(1'b0);
         core_wait(10);
-        host_raise(1'b0, log_address(l, LOG_RECORD_LO), 0);
+        host_raise(1'b0, log_address(l, cut_word), 0);
         host_wait(6);
         if (reg_ack === 1'b1)
           fail("record read did not wait for a free log cycle");
         reg_reset_pulse(2);
-        host_raise(1'b0, log_address(l, LOG_RECORD_HI), 0);
+        host_raise(1'b0, log_address(l, next_word), 0);
         repeat (delay) @(negedge clk);
         traffic_on[l] = 1'b0;
         host_wait_ack(ACCESS_LIMIT, seen);
@@ -830,12 +863,76 @@
         end
         rdata = reg_rdata;
         host_drop();
-        if (rdata != model.lane[l].oldest()[63:32])
+        if (WIDE)
+          check_record_word(l, next_word, rdata);
+        else if (rdata != model.lane[l].oldest()[63:32])
           fail($sformatf("lane %0d record bits 63:32 %h after a cut read, expected %h (delay %0d)", l, rdata, model.lane[l].oldest()[63:32], delay));
         set_lanes('0);
         core_wait(12);
       end
     read_check(ADDR_ERROR);
+    if (WIDE)
+      time_write_cut(image);
+  endtask
+
+  // A TIME write whose acknowledge is lost may have loaded the count or not.
+  // It is not repeated blindly: the count is read back, and the write is
+  // repeated only when it had no effect. A second load would show in the
+  // stamps and reads that follow.
+  task automatic time_write_cut(fce_matrix image);
+    bit [31:0] value;
+    bit [31:0] rdata;
+    int unsigned first;
+    int unsigned clear_end;
+    int loaded;
+    phase("TIME write cut by a register-port reset");
+    loaded = 0;
+    wait_quiet();
+    write_reg(ADDR_CLEAR, 32'h0000_0f00);
+    set_lanes('1);
+    for (int trial = 0; trial < 10; trial++) begin
+      value = $urandom;
+
+      // from trial 4 on the write waits for the counter clear after a core
+      // reset, and the register-port reset meets it around the clear's end
+      if (trial >= 4) begin
+        core_reset_pulse(2);
+        clear_end = reset_high_edge + 2 + 64;
+        while (edge_now < reset_high_edge + 3)
+          @(negedge clk);
+        @(negedge reg_clk);
+      end
+      host_raise(1'b1, ADDR_TIME, value);
+      first = access_raise_edge + 1;
+      if (trial < 4)
+        host_wait(1 + trial);
+      else begin
+        while (edge_now + 20 < clear_end + 4 * (trial - 4))
+          @(negedge clk);
+        @(negedge reg_clk);
+      end
+      reg_reset_pulse(2);
+      model.time_load(value, longint'(first), longint'(edge_now) + 8, 1'b1);
+
+      read_value(ADDR_TIME, rdata);
+      if (model.time_loads[$].edges[0] == TIME_NEVER)
+        write_reg(ADDR_TIME, value);
+      else
+        loaded++;
+      if (trial < 4) begin
+        for (int l = 0; l < L; l++)
+          push_failing(l, lane_entries[l][trial % 2]);
+        wait_quiet();
+        for (int l = 0; l < L; l++)
+          drain_log(l, -1);
+        if (!model.time_resolved())
+          fail("the stamps left open whether a cut TIME write acted");
+      end
+      core_wait(60);
+      read_check(ADDR_TIME);
+    end
+    $display("TIME writes cut by a register-port reset: %0d of 10 had loaded the count", loaded);
+    check_control();
   endtask
 
   // lane enable and disable in mid-traffic
@@ -883,10 +980,14 @@
     bit [15:0] unmapped_lane[$];
     bit [15:0] read_only[$];
     burst_t burst;
-    unmapped = '{16'h0009, 16'h0100, 16'h0fff, 16'h1022, 16'h10ff,
-                 16'h2400, 16'h3005, 16'h30ff, 16'h3400, 16'h4000, 16'h8003, 16'hf123};
+    unmapped = '{UNUSED_CONTROL, 16'h0100, 16'h0fff, 16'h1022, 16'h10ff,
+                 16'h2400, UNUSED_LOG, 16'h30ff, 16'h3400, 16'h4000, 16'h8003, 16'hf123};
     unmapped_lane = '{16'h1400, 16'h1f00, 16'h1521};
     read_only = '{ADDR_STATUS, ADDR_CONFIG, ADDR_STOP_COUNT, 16'h2000, 16'h21ff, 16'h3000, 16'h3101, 16'h3202, 16'h3303};
+    if (WIDE) begin
+      read_only.push_back(16'h3005);
+      read_only.push_back(16'h3306);
+    end
     release_resets();
     check_control();
     read_check(ADDR_CONFIG);
@@ -991,6 +1092,28 @@
         check_counters(l, lane_entries[l][i]);
       drain_log(l, -1);
     end
+    check_control();
+
+    // the wide record's upper words sit just above LOG_POP
+    phase("log addresses +4 to +6");
+    set_lanes('1);
+    for (int l = 0; l < L; l++)
+      for (int i = 0; i < 2; i++)
+        push_failing(l, lane_entries[l][i]);
+    wait_quiet();
+    for (int l = 0; l < L; l++)
+      for (int offset = LOG_POP; offset <= LOG_RECORD_COUNT; offset++) begin
+        read_check(log_address(l, 8'(offset)));
+        read_check(ADDR_ERROR);
+        write_reg(ADDR_ERROR, 32'h4);
+      end
+    for (int offset = LOG_RECORD_STAMP; offset <= LOG_RECORD_COUNT; offset++) begin
+      write_reg(log_address(offset - LOG_RECORD_STAMP, 8'(offset)), $urandom);
+      read_check(ADDR_ERROR);
+      write_reg(ADDR_ERROR, 32'h4);
+    end
+    for (int l = 0; l < L; l++)
+      drain_log(l, -1);
     check_control();
   endtask
 
@@ -1512,4 +1635,183 @@
     write_reg(ADDR_STOP_LIMIT, 32'd1);
     stop_clear();
     check_everything(8);
+  endtask
+
+  // wide records and TIME
+
+  localparam int WEIGHTS[5] = '{0, 1, 2, COLUMNS - 1, COLUMNS};
+
+  function automatic bit [135:0] weight_pattern(int weight);
+    if (weight == COLUMNS)
+      return '1;
+    return stimulus.random_weight(weight);
+  endfunction
+
+  function automatic void push_weights(int l, int weight0, int weight1, bit [15:0] link_flips);
+    burst_t burst;
+    burst_result_t r;
+    burst = stimulus.make(weight_pattern(weight0), weight_pattern(weight1), link_flips, random_tag(l));
+    r = model.compare(burst.received, burst.expected, burst.tag);
+    if (r.weight0 != weight0 || r.weight1 != weight1 || r.error[287:272] != link_flips)
+      fail($sformatf("bench: burst built with %0d/%0d failing bits and link %h is %0d/%0d/%h",
+                     weight0, weight1, link_flips, r.weight0, r.weight1, r.error[287:272]));
+    directed[l].push_back(burst);
+  endfunction
+
+  task automatic drain_all();
+    wait_quiet();
+    for (int l = 0; l < L; l++)
+      drain_log(l, -1);
+  endtask
+
+  task automatic clear_logs();
+    set_lanes('0);
+    wait_quiet();
+    write_reg(ADDR_CLEAR, 32'h0000_0f00);
+    set_lanes('1);
+  endtask
+
+  // stamps only, which is what pins the edge of a TIME write
+  task automatic drain_stamps(int l);
+    repeat (model.lane[l].log_count) begin
+      read_check(log_address(l, LOG_RECORD_STAMP));
+      write_reg(log_address(l, LOG_POP), 32'(model.lane[l].log_head));
+    end
+    read_check(log_address(l, LOG_STATUS));
+  endtask
+
+  task automatic test_wide(fce_matrix image);
+    bit [31:0] values[3];
+    bit [31:0] rdata;
+    longint first;
+    longint last;
+    int word;
+    if (!WIDE) begin
+      fail("test wide needs the bench built with FCE_WIDE");
+      return;
+    end
+    for (int l = 0; l < L; l++)
+      set_entries(l, 8 * l + 3, 2);
+    start_up(image, '1);
+    write_reg(ADDR_STOP_MASK, 32'h1f);
+    read_check(ADDR_CONFIG);
+
+    phase("failing-bit counts");
+    for (int l = 0; l < L; l++)
+      foreach (WEIGHTS[i]) begin
+        push_weights(l, WEIGHTS[i], 0, WEIGHTS[i] == 0 ? 16'h0001 << l : 16'h0);
+        push_weights(l, 0, WEIGHTS[i], WEIGHTS[i] == 0 ? 16'h8000 >> l : 16'h0);
+        push_weights(l, WEIGHTS[i], WEIGHTS[i], WEIGHTS[i] == 0 ? 16'h0100 : 16'h0);
+        push_weights(l, WEIGHTS[i], WEIGHTS[(i + l + 1) % 5], stimulus.random_link_flips());
+        push_idle(l, $urandom_range(2));
+      end
+    check_everything(-1);
+
+    phase("link parity bits");
+    for (int l = 0; l < L; l++) begin
+      for (int k = 0; k < 16; k++)
+        push_weights(l, 0, 0, 16'h0001 << k);
+      push_weights(l, 0, 0, 16'hffff);
+      push_weights(l, 1, 2, 16'hffff);
+      push_weights(l, COLUMNS, COLUMNS, 16'hffff);
+      push_weights(l, 2, 1, 16'h0001 << (5 * l + 3));
+    end
+    drain_all();
+
+    phase("every field under traffic");
+    traffic('1, workload_mix(60));
+    live_until(edge_now + 300);
+    traffic_off();
+    check_everything(8);
+    clear_logs();
+
+    phase("TIME read and written");
+    read_check(ADDR_TIME);
+    core_wait(40);
+    read_check(ADDR_TIME);
+    write_reg(ADDR_TIME, $urandom);
+    read_check(ADDR_TIME);
+    for (int l = 0; l < L; l++)
+      for (int i = 0; i < 4; i++) begin
+        push_failing(l, lane_entries[l][i % 2]);
+        push_idle(l, i + l);
+      end
+    drain_all();
+    if (!model.time_resolved())
+      fail("the stamps left the edge of a TIME write open");
+
+    // the count passes 2^32-1 about 100 cycles after the write
+    phase("TIME wraps");
+    write_reg(ADDR_TIME, 32'hffff_ffa0);
+    for (int l = 0; l < L; l++)
+      for (int i = 0; i < 12; i++) begin
+        push_failing(l, lane_entries[l][i % 2]);
+        push_idle(l, 8 + l);
+      end
+    wait_quiet();
+    read_check(ADDR_TIME);
+    drain_all();
+
+    // Bursts meet the write at every edge of its access, on every lane at
+    // once in the first trial and on one lane an edge in turn after that.
+    // The stamps must leave one split edge for the whole block.
+    phase("TIME write against bursts");
+    values = '{32'hffff_ffff, $urandom, 32'h0};
+    foreach (values[trial]) begin
+      for (int l = 0; l < L; l++)
+        for (int i = 0; i < 100; i++)
+          if (trial == 0 || i % L == l)
+            push_failing(l, lane_entries[l][i % 2]);
+          else
+            push_idle(l, 1);
+      core_wait(2 + trial);
+      write_reg(ADDR_TIME, values[trial]);
+      first = model.time_loads[$].edges[0];
+      last = model.time_loads[$].edges[$];
+      wait_quiet();
+      read_check(ADDR_TIME);
+      for (int l = 0; l < L; l++)
+        drain_stamps(l);
+      if (!model.time_resolved())
+        fail($sformatf("TIME write %h: stamps left the split edge open", values[trial]));
+      else
+        $display("TIME write %h: split at edge %0d, possible from %0d to %0d", values[trial],
+                 model.time_loads[$].edges[0], first, last);
+    end
+    clear_logs();
+
+    // a LOG_POP between the word reads of one record moves the later reads
+    // to the next record
+    phase("full log with pops between word reads");
+    for (int i = 0; i < LOG_SLOTS + 20; i++)
+      push_failing(2, $urandom_range(63));
+    wait_quiet();
+    read_check(log_address(2, LOG_STATUS));
+    read_check(log_address(2, LOG_DROPPED));
+    for (int i = 0; i < 12; i++) begin
+      for (int w = 0; w < 4; w++) begin
+        if (w == 1 + i % 3)
+          write_reg(log_address(2, LOG_POP), 32'(model.lane[2].log_head));
+        read_check(log_address(2, RECORD_WORDS[(w + i) % 4]));
+      end
+      read_check(log_address(2, LOG_STATUS));
+    end
+    clear_logs();
+    for (int l = 0; l < L; l++)
+      for (int i = 0; i < 2; i++)
+        push_weights(l, COLUMNS - i, i, 16'h0);
+    wait_quiet();
+    for (int l = 0; l < L; l++) begin
+      word = l;
+      read_check(log_address(l, RECORD_WORDS[word]));
+      write_reg(log_address(l, LOG_POP), 32'(model.lane[l].log_head));
+      read_check(log_address(l, RECORD_WORDS[(word + 1) % 4]));
+      read_check(log_address(l, RECORD_WORDS[(word + 2) % 4]));
+      write_reg(log_address(l, LOG_POP), 32'(model.lane[l].log_head));
+      for (int w = 0; w < 4; w++)
+        read_check(log_address(l, RECORD_WORDS[w]));
+      read_check(log_address(l, LOG_STATUS));
+    end
+    read_value(ADDR_TIME, rdata);
+    check_everything(-1);
   endtask

@@ -11,6 +11,11 @@ module fce_xprop_tb;
   localparam int ACCESS_LIMIT = 100;
   localparam int REPORT_LIMIT = 10;
   localparam bit [15:0] CONFIG_ADDRESS = 16'h0005;
+`ifdef FCE_WIDE
+  localparam bit [31:0] CONFIG_VALUE = 32'h10 | 32'(L);
+`else
+  localparam bit [31:0] CONFIG_VALUE = 32'(L);
+`endif
 
   // The reset reaches the fail registers through the pin register and the
   // unit's reset register, so they are first cleared at the third clk edge.
@@ -41,7 +46,11 @@ module fce_xprop_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+`ifdef FCE_WIDE
+  fce_wide_top dut (
+`else
   fce_top dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .rd_valid(rd_valid),
@@ -168,8 +177,8 @@ module fce_xprop_tb;
     if (reg_ack !== 1'b1)
       fail($sformatf("no acknowledge of the CONFIG read within %0d reg_clk cycles", ACCESS_LIMIT));
     config_word = reg_rdata;
-    if (config_word !== 32'(L))
-      fail($sformatf("CONFIG reads %h, expected %h", config_word, 32'(L)));
+    if (config_word !== CONFIG_VALUE)
+      fail($sformatf("CONFIG reads %h, expected %h", config_word, CONFIG_VALUE));
     reg_req = 1'b0;
     waited = 0;
     while (reg_ack !== 1'b0 && waited < ACCESS_LIMIT) begin

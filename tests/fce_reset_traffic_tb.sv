@@ -15,7 +15,7 @@ module fce_reset_traffic_tb;
   localparam real REG_OFFSET_NS = 0.37;
   localparam int RESET_LENGTHS[4] = '{2, 3, 4, 6};
   localparam int RESET_PHASES[3] = '{0, 3, 6};
-  localparam int FIRST_KINDS = 6;
+  localparam int FIRST_KINDS = WIDE ? 7 : 6;
   localparam bit [15:0] DROPPED_MAX = 16'hffff;
   localparam bit [15:0] DROPPED_CHECKPOINT = 16'd65000;
   localparam int SATURATED_CYCLES = 1000;
@@ -34,7 +34,8 @@ module fce_reset_traffic_tb;
     FIRST_MASK,
     FIRST_STATUS,
     FIRST_LOG,
-    FIRST_COUNTER
+    FIRST_COUNTER,
+    FIRST_TIME
   } first_access_t;
 
   typedef struct {
@@ -66,7 +67,11 @@ module fce_reset_traffic_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
+`ifdef FCE_WIDE
+  fce_wide_top dut (
+`else
   fce_top dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .rd_valid(rd_valid),
@@ -122,7 +127,7 @@ module fce_reset_traffic_tb;
   bit [15:0] counters[L][ENTRIES][4];
   int log_count[L];
   bit [15:0] log_dropped[L];
-  bit [63:0] log_oldest[L];
+  bit [127:0] log_oldest[L];
   bit [MATRIX_WORDS-1:0] matrix_written;
   bit [L-1:0] lane_enable;
   bit [3:0] error_flags;
@@ -142,6 +147,7 @@ module fce_reset_traffic_tb;
   int ack_rises;
   int unsigned reg_cycle;
   int unsigned ack_edge;
+  int unsigned raise_edge;
 
   // reporting
 
@@ -241,11 +247,18 @@ module fce_reset_traffic_tb;
         log_dropped[l]++;
     end else begin
       if (log_count[l] == 0)
-        log_oldest[l] = log_record(r);
+        log_oldest[l] = wide_record(r, time_after(r.stamp_edge));
       log_count[l]++;
     end
     if (stop_request(r, stop_mask))
       requests_due[l] = 1'b1;
+  endfunction
+
+  // TIME holds 0 up to the first edge after the core reset and counts from there
+  function automatic bit [31:0] time_after(longint k);
+    if (k <= longint'(reset_high_edge) + 2)
+      return '0;
+    return 32'(k - longint'(reset_high_edge) - 2);
   endfunction
 
   // core side checks, one edge at a time
@@ -363,6 +376,7 @@ module fce_reset_traffic_tb;
     p.mode = lane_mode[l];
     p.result = pool_result[index];
     p.result.tag = tag;
+    p.result.stamp_edge = edge_now;
     pending[l].push_back(p);
   endfunction
 
@@ -409,6 +423,7 @@ module fce_reset_traffic_tb;
     reg_addr = addr;
     reg_wdata = we ? data : 32'h0;
     reg_req = 1'b1;
+    raise_edge = edge_now;
   endtask
 
   task automatic complete(bit we, bit [15:0] addr, int rises, output bit [31:0] rdata);
@@ -502,6 +517,8 @@ module fce_reset_traffic_tb;
           LOG_DROPPED: return 32'(log_dropped[l]);
           LOG_RECORD_LO: return log_oldest[l][31:0];
           LOG_RECORD_HI: return log_oldest[l][63:32];
+          LOG_RECORD_STAMP: if (WIDE) return log_oldest[l][95:64];
+          LOG_RECORD_COUNT: if (WIDE) return log_oldest[l][127:96];
           default: ;
         endcase
       default:
@@ -511,7 +528,7 @@ module fce_reset_traffic_tb;
           ADDR_STOP_STATUS: return {16'h0, 8'(stop_lanes), 7'h0, stop_flag};
           ADDR_STATUS: return {16'h0, 8'(ready), 7'h0, matrix_complete()};
           ADDR_ERROR: return 32'(error_flags);
-          ADDR_CONFIG: return 32'(L);
+          ADDR_CONFIG: return WIDE ? 32'(L) | 32'h10 : 32'(L);
           ADDR_STOP_LIMIT: return 32'(stop_limit);
           ADDR_STOP_COUNT: return 32'(stop_count);
           default: ;
@@ -589,14 +606,34 @@ module fce_reset_traffic_tb;
       if (records) begin
         addresses.push_back(log_address(l, LOG_RECORD_LO));
         addresses.push_back(log_address(l, LOG_RECORD_HI));
+        if (WIDE) begin
+          addresses.push_back(log_address(l, LOG_RECORD_STAMP));
+          addresses.push_back(log_address(l, LOG_RECORD_COUNT));
+        end
       end
     end
     check_reads(addresses);
   endtask
 
+  // a TIME read returns the count of the second edge before the one at which
+  // it acts, somewhere in the access
+  function automatic void check_time(bit [31:0] rdata);
+    bit [31:0] low;
+    bit [31:0] high;
+    low = time_after(longint'(raise_edge) - 1);
+    high = time_after(longint'(ack_edge) - 2);
+    if (rdata < low || rdata > high)
+      fail($sformatf("TIME read %h, expected %h to %h", rdata, low, high));
+  endfunction
+
   task automatic check_control();
+    bit [31:0] rdata;
     check_reads('{ADDR_LANE_ENABLE, ADDR_STOP_MASK, ADDR_STOP_STATUS, ADDR_STATUS,
                   ADDR_ERROR, ADDR_STOP_LIMIT, ADDR_STOP_COUNT});
+    if (WIDE) begin
+      access(1'b0, ADDR_TIME, 0, rdata);
+      check_time(rdata);
+    end
   endtask
 
   function automatic bit [15:0] first_address(first_access_t kind, int trial);
@@ -606,6 +643,7 @@ module fce_reset_traffic_tb;
       FIRST_MASK: return ADDR_STOP_MASK;
       FIRST_STATUS: return ADDR_STATUS;
       FIRST_LOG: return log_address(trial % L, LOG_STATUS);
+      FIRST_TIME: return ADDR_TIME;
       default: return counter_address(trial % L, entry_base, trial % 4);
     endcase
   endfunction
@@ -632,6 +670,8 @@ module fce_reset_traffic_tb;
                      ack_edge, reset_high_edge + 2));
     if (we)
       apply_write(addr, data);
+    else if (kind == FIRST_TIME)
+      check_time(rdata);
     else begin
       expected = expected_read(addr);
       if (rdata !== expected)
