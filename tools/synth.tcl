@@ -1,8 +1,9 @@
-# usage: gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..
+# usage: gatesyn tools/synth.tcl OUT_DIR TOP SDC RTL_FILES..
 
 set out [lindex $argv 0]
-set sdc [lindex $argv 1]
-set sources [lrange $argv 2 end]
+set top [lindex $argv 1]
+set sdc [lindex $argv 2]
+set sources [lrange $argv 3 end]
 source build/tech/tech.tcl
 
 set_thread_count 8
@@ -27,7 +28,7 @@ set_register_policy keep
 set_keep_registers
 set_reset_inputs {rst_n reg_rst_n}
 
-read_rtl -top fce_top {*}$sources
+read_rtl -top $top {*}$sources
 link_design
 
 # the lane and configuration clock gates stay as placed
@@ -43,4 +44,4 @@ report_cell_usage > $out/cell_usage.txt
 report_checks -path_count 20 -format end > $out/endpoints.txt
 report_checks -path_count 5 > $out/paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.txt
-write_netlist $out/fce_top.v
+write_netlist $out/$top.v

@@ -4,7 +4,7 @@ EQUIV_THREADS := 4
 
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version; poppy --version)
 
-# synthesis: $(SYNTH) OUT_DIR SDC RTL_FILES..
+# synthesis: $(SYNTH) OUT_DIR TOP SDC RTL_FILES..
 SYNTH = gatesyn tools/synth.tcl
 
 # layout: $(PNR_RUN) SCRIPT.tcl, in OpenROAD's Tcl
@@ -26,7 +26,7 @@ gatesyn ref --top $(TOP) $(foreach lib,$(LIBS_SS),--lib $(lib)) --remove-port sc
 tclsh tools/drop_port.tcl $(1) scan_out $(2)/netlist/$(TOP).v
 $(if $(3),cp -r $(3) $(2)/stages)
 sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_SS),'$(lib)'))|" \
-	-e "s|@HINTS@|$(if $(3),'stages')|" tools/equiv.yaml > $(2)/job.yaml
+	-e "s|@HINTS@|$(if $(3),'stages')|" -e "s|@TOP@|$(TOP)|g" tools/equiv.yaml > $(2)/job.yaml
 cd $$(realpath $(2)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 tail -1 $(2)/run.log
 endef
@@ -38,3 +38,4 @@ comma := ,
 eqcheck: equiv
 
 include tools/sim.mk
+include tools/release.mk
