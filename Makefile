@@ -1,5 +1,8 @@
-TOP := fce_top
-DESIGN_JSON ?= design.json
+TOP := fce_wide_top
+DESIGN_JSON ?= design_wide.json
+FUNC_SDC := constraints/fce_wide_func.sdc
+SHIFT_SDC := constraints/fce_wide_shift.sdc
+SIGNOFF_CONFIG := signoff/fce_wide.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
@@ -31,7 +34,7 @@ build/tech/tech.mk: build/stamps/tech.sha256
 tech: build/tech/tech.mk
 
 # synthesis
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/fce_func.sdc tools/synth.tcl /opt/signoff/sdc.tcl \
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl /opt/signoff/sdc.tcl \
 	build/tech/tech.tcl $(SETRC) $(LIBS_SS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 build/stamps/synth.sha256: build/tech/tech.mk FORCE
@@ -41,7 +44,7 @@ build/synth/$(TOP).v: build/stamps/synth.sha256 build/tech/tech.mk
 	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
 	rm -rf build/synth
 	mkdir -p build/synth
-	$(SYNTH) build/synth constraints/fce_func.sdc $(RTL_FILES) > build/synth/synth.log 2>&1 \
+	$(SYNTH) build/synth $(TOP) $(FUNC_SDC) $(RTL_FILES) > build/synth/synth.log 2>&1 \
 		|| { tail -20 build/synth/synth.log; exit 1; }
 	tclsh scripts/cell_counts.tcl build/synth/$(TOP).v > build/synth/cell_counts.txt
 
@@ -82,7 +85,7 @@ slvt: $(SLVT_INPUTS)
 EARLY_INPUT ?= build/synth/$(TOP).v
 
 early: $(EARLY_INPUT)
-	signoff run signoff/fce.toml --early $(EARLY_INPUT) -j 4
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/early -j 4
 
 # layout
 ifneq ($(wildcard flow/layout.mk),)
@@ -106,7 +109,7 @@ LANE_HOLD_RUN := build/lane_hold
 lane-hold-sim:
 	@mkdir -p $(LANE_HOLD_RUN)
 	@printf '%s\n' $(addprefix -I ,$(BENCH_INCLUDES)) $(addprefix -v ,$(CELL_MODELS_RVT)) $(RTL_FILES) $(BENCH_FILES) > $(LANE_HOLD_RUN)/files.f
-	@$(call simulate_netlist,$(LANE_HOLD_RUN)/files.f,fce_tb,$(LANE_HOLD_RUN)/sim.log,1,-DFCE_LANE_HOLD +test=lanes +period_ns=$(CORE_PERIOD_NS)); \
+	@$(call simulate_netlist,$(LANE_HOLD_RUN)/files.f,fce_tb,$(LANE_HOLD_RUN)/sim.log,1,$(BENCH_DEFINES:%=-D%) -DFCE_LANE_HOLD +test=lanes +period_ns=$(CORE_PERIOD_NS)); \
 		status=$$?; tail -n 1 $(LANE_HOLD_RUN)/sim.log; \
 		test $$status -eq 0 && test $$(grep -c '^lane hold: lane' $(LANE_HOLD_RUN)/sim.log) -eq 4 && grep -qx 'BENCH PASS' $(LANE_HOLD_RUN)/sim.log
 

@@ -8,7 +8,7 @@ GDS_TECH_FILE ?= build/tech/klayout/asap7.lyt
 
 .PHONY: cts route eco final gds frame-check clock-report hold-report hold-check sync-check
 
-STAGE_INPUTS = flow/stage.tcl build/tech/tech.tcl constraints/fce_func.sdc constraints/fce_shift.sdc
+STAGE_INPUTS = flow/stage.tcl build/tech/tech.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 # $(call backend_run,NAME,SCRIPT): one layout run, its log and its time and memory
 define backend_run
@@ -67,7 +67,8 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sha256 $(LAYOUT_DIR)/7_eco.odb
 final: $(LAYOUT_DIR)/final.odb
 
 # The outline and the pins are frozen, so the GDS is written only from a layout
-# whose DIEAREA line and PINS section have the recorded digest.
+# whose DIEAREA line and PINS section have the digest recorded on the first full
+# layout of the frozen RTL.
 FRAME_DEF ?= $(LAYOUT_DIR)/final.def
 
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.odb
@@ -78,9 +79,9 @@ frame-check: $(FRAME_DEF) flow/frame.sha256
 		| sha256sum | cut -d' ' -f1); \
 	pins=$$(grep -c '^PINS ' $<); \
 	if [ -n "$$expected" ] && [ "$$pins" -eq 1 ] && [ "$$expected" = "$$actual" ]; then \
-		echo "frame-check: PASS $< has the outline and pins of release 1.2"; \
+		echo "frame-check: PASS $< has the recorded outline and pins"; \
 	else \
-		echo "frame-check: FAIL $< differs from release 1.2 in DIEAREA or PINS (sha256 $$actual, expected $${expected:-none})"; \
+		echo "frame-check: FAIL $< differs from the recorded frame in DIEAREA or PINS (sha256 $$actual, expected $${expected:-none})"; \
 		exit 1; \
 	fi
 
@@ -118,7 +119,7 @@ hold-report:
 # The project's own targets for the hold cells that repair adds and for the
 # placed instances without taps and macros, which sign-off does not bound.
 HOLD_MAX_ADDED := 2000
-HOLD_MAX_PLACED := 53500
+HOLD_MAX_PLACED := 60500
 
 hold-check:
 	HOLD_DB=$(HOLD_DB) HOLD_REPORT=$(HOLD_DB:.odb=_hold.txt) HOLD_MAX_ADDED=$(HOLD_MAX_ADDED) \

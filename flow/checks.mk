@@ -9,7 +9,7 @@ XPROP_NETLIST ?= build/layout/placed.v
 CELL_MODEL_DIR := $(PLATFORM)/verilog/stdcell
 CELL_MODELS_RVT := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
 CELL_MODELS := $(CELL_MODELS_RVT) $(CELL_MODEL_DIR)/empty.v
-MACRO_MODELS := model/fakeregfile_64x64.v model/fakeram_256x64.v
+MACRO_MODELS := model/fakeregfile_64x64.v model/fakeram_256x128.v
 
 # The kit models only the RVT cells. The LVT cells have the same functions, so
 # the models are copied under their names for each run.
@@ -43,7 +43,7 @@ scan-sim: $(DFT_DIR)/cells/asap7_lvt.v
 	@test -f $(SCAN_CHAINS) || { echo "$@: FAIL $(SCAN_CHAINS) is missing"; exit 1; }
 	@$(call netlist_files,$(SCAN_NETLIST),tb/fce_scan_tb.sv,$(SCAN_RUN)/files.f)
 	@start=$$(date +%s); \
-	$(call simulate_netlist,$(SCAN_RUN)/files.f,fce_scan_tb,$(SCAN_RUN)/sim.log,$(SIM_SEED),+chains=$(SCAN_CHAINS)); \
+	$(call simulate_netlist,$(SCAN_RUN)/files.f,fce_scan_tb,$(SCAN_RUN)/sim.log,$(SIM_SEED),$(BENCH_DEFINES:%=-D%) +chains=$(SCAN_CHAINS)); \
 	$(call sim_verdict,scan,$(SCAN_RUN)/sim.log,$(SCAN_NETLIST),SCAN PASS)
 
 # four-state run through both resets
@@ -61,7 +61,7 @@ xprop-sim: $(DFT_DIR)/cells/asap7_lvt.v
 		|| { echo "$@: FAIL the bench's clock period line was not changed once"; exit 1; }
 	@$(call netlist_files,$(XPROP_NETLIST),$(XPROP_BENCH),$(XPROP_RUN)/files.f)
 	@start=$$(date +%s); \
-	$(call simulate_netlist,$(XPROP_RUN)/files.f,fce_xprop_tb,$(XPROP_RUN)/sim.log,$(SIM_SEED)); \
+	$(call simulate_netlist,$(XPROP_RUN)/files.f,fce_xprop_tb,$(XPROP_RUN)/sim.log,$(SIM_SEED),$(BENCH_DEFINES:%=-D%)); \
 	$(call sim_verdict,xprop,$(XPROP_RUN)/sim.log,$(XPROP_NETLIST) with clk at $(CORE_PERIOD_NS) ns,XPROP PASS)
 
 # workload on a netlist: stop latency against the limit, and the traffic window
@@ -71,8 +71,9 @@ GATE_RUN = $(DFT_DIR)/gate/$(notdir $(basename $(GATE_NETLIST)))
 GATE_VCD = $(GATE_RUN)/workload.vcd
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
 BENCH_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["inc"]))' 2>/dev/null)
+BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"].get("defines", [])))' 2>/dev/null)
 CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
-STOP_LATENCY_LIMIT ?= $(shell awk '/"bench_stop_latency_cycles"/ {goal = 1} goal && $$1 == "max" {print $$3; exit}' signoff/fce.limits.toml)
+STOP_LATENCY_LIMIT ?= $(shell awk '/"bench_stop_latency_cycles"/ {goal = 1} goal && $$1 == "max" {print $$3; exit}' signoff/fce_wide.limits.toml)
 
 # $(call figure,NAME,LOG): the last value of a FIGURE line
 figure = $$(sed -n 's/^FIGURE $(1) //p' $(2) | tail -n 1)
@@ -84,13 +85,13 @@ figure = $$(sed -n 's/^FIGURE $(1) //p' $(2) | tail -n 1)
 # flat netlist lacks is dropped with a warning, so its checks run on RTL alone.
 gate-sim: $(DFT_DIR)/cells/asap7_lvt.v
 	@test -n "$(BENCH_FILES)" || { echo "$@: FAIL $(DESIGN_JSON) lists no bench files"; exit 1; }
-	@test -n "$(STOP_LATENCY_LIMIT)" || { echo "$@: FAIL no stop latency limit in signoff/fce.limits.toml"; exit 1; }
+	@test -n "$(STOP_LATENCY_LIMIT)" || { echo "$@: FAIL no stop latency limit in signoff/fce_wide.limits.toml"; exit 1; }
 	@test -n "$(CORE_PERIOD_NS)" || { echo "$@: FAIL $(DESIGN_JSON) gives no core clock period"; exit 1; }
 	@$(call netlist_files,$(GATE_NETLIST),$(filter-out $(MACRO_MODELS),$(BENCH_FILES)) tb/fce_gate_tb.sv,$(GATE_RUN)/files.f)
 	@printf '+incdir+%s\n' $(BENCH_INCLUDES) >> $(GATE_RUN)/files.f
 	@rm -f $(GATE_VCD) $(GATE_RUN)/vcd.log
 	@start=$$(date +%s); \
-	$(call simulate_netlist,$(GATE_RUN)/files.f,fce_gate_tb,$(GATE_RUN)/sim.log,$(SIM_SEED),+test=workload +period_ns=$(CORE_PERIOD_NS)); \
+	$(call simulate_netlist,$(GATE_RUN)/files.f,fce_gate_tb,$(GATE_RUN)/sim.log,$(SIM_SEED),$(BENCH_DEFINES:%=-D%) +test=workload +period_ns=$(CORE_PERIOD_NS)); \
 	status=$$?; \
 	latency=$(call figure,stop_latency_cycles,$(GATE_RUN)/sim.log); \
 	from=$(call figure,traffic_start_ns,$(GATE_RUN)/sim.log); \
@@ -101,7 +102,7 @@ gate-sim: $(DFT_DIR)/cells/asap7_lvt.v
 	verdict=FAIL; \
 	if [ $$bench = PASS ] && [ -n "$$from" ] && [ -n "$$to" ] \
 		&& [ -n "$$latency" ] && [ "$$latency" -le $(STOP_LATENCY_LIMIT) ]; then \
-		$(call simulate_netlist,$(GATE_RUN)/files.f,fce_gate_tb,$(GATE_RUN)/vcd.log,$(SIM_SEED),+test=workload +period_ns=$(CORE_PERIOD_NS) +vcd=$(GATE_VCD) +vcd_from_ns=$$from +vcd_to_ns=$$to) \
+		$(call simulate_netlist,$(GATE_RUN)/files.f,fce_gate_tb,$(GATE_RUN)/vcd.log,$(SIM_SEED),$(BENCH_DEFINES:%=-D%) +test=workload +period_ns=$(CORE_PERIOD_NS) +vcd=$(GATE_VCD) +vcd_from_ns=$$from +vcd_to_ns=$$to) \
 		&& test "$(call figure,traffic_start_ns,$(GATE_RUN)/vcd.log)" = "$$from" \
 		&& test "$(call figure,traffic_end_ns,$(GATE_RUN)/vcd.log)" = "$$to" \
 		&& test "$(call figure,stop_latency_cycles,$(GATE_RUN)/vcd.log)" = "$$latency" \

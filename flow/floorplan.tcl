@@ -5,7 +5,7 @@ foreach lef [concat $CELL_LEFS $MACRO_LEFS] {
     read_lef $lef
 }
 read_verilog $netlist
-link_design fce_top
+link_design fce_wide_top
 read_sdc_strictly $func_sdc
 
 set block [ord::get_db_block]
@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
         error "macro [$inst getName] has no lane in its name"
     }
     switch [$master getName] {
-        fakeram_256x64 {
+        fakeram_256x128 {
             set log_ram($lane) $inst
         }
         fakeregfile_64x64 {
@@ -64,12 +64,13 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
-# The outline was sized at 52% starting utilization from the first synthesis, as a
-# 2:1 die with a margin of four rows round the core, and frozen with the RTL of
-# release 1.0. Later releases keep it, so that the block drops into the same slot.
+# The outline was sized at 52% starting utilization from the first synthesis of the
+# whole derivative (51,526 cells of 8,172.4 um2 and 6,554.2 um2 of macros), as a 2:1 die with a
+# margin of four rows round the core, and frozen with the RTL. The core width is a whole
+# number of quarter-lane site groups (the M9 pitch) and its height a whole number of rows.
 set margin [expr {4 * $row_height}]
-set core_width 208.224
-set core_height 102.870
+set core_width 239.328
+set core_height 118.260
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set core_x0 $margin
@@ -89,46 +90,66 @@ puts [format "outline: starting utilization %.2f %%" \
 # macro columns
 set halo 1.0
 set channel 5.0
-set stack_gap 2.16
 set m4_pitch [microns [[$tech findLayer M4] getPitch]]
 set slice_width [expr {$core_width / $lane_count}]
-set counter_height [microns [[$counter_ram(0) getMaster] getHeight]]
-set log_height [microns [[$log_ram(0) getMaster] getHeight]]
-set column_height [expr {$counter_height + $stack_gap + $log_height}]
 
 # Macro origins sit on multiples of the M4 pitch, which puts their M4 pins on the M4 tracks.
-set counter_y [expr {floor(($core_y0 + ($core_height - $column_height) / 2) / $m4_pitch) * $m4_pitch}]
-set log_y [expr {ceil(($counter_y + $counter_height + $stack_gap) / $m4_pitch) * $m4_pitch}]
-set column_top [expr {$log_y + $log_height}]
+proc on_m4 {value} {
+    return [expr {floor($value / $::m4_pitch) * $::m4_pitch}]
+}
 
-# The memories draw most of the power, so each pair of lanes puts its columns back to back
-# on the slice boundary that the pair shares, under a column of ground bumps. An even lane's
-# column stands at the east side of its slice in R0 and an odd lane's at the west side in
-# MY, so the memory's pin edge faces the lane's own logic either way. An east column is
-# pulled west onto the placement sites, which leaves under one site between the two.
+# Places one macro with its pins facing the lane's logic, and keeps a channel on the
+# pin side for the hold buffers of its inputs. The pins are on the west edge in R0.
+proc place_facing {inst x y orient} {
+    global block halo channel
+    set master [$inst getMaster]
+    set width [microns [$master getWidth]]
+    set height [microns [$master getHeight]]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    if {$orient eq "R0"} {
+        set channel_x [expr {$x - $halo - $channel}]
+    } else {
+        set channel_x [expr {$x + $width + $halo}]
+    }
+    set blockage [odb::dbBlockage_create $block [dbu $channel_x] [dbu $y] \
+        [dbu [expr {$channel_x + $channel}]] [dbu [expr {$y + $height}]]]
+    $blockage setSoft
+    puts [format "macro %s: (%.3f, %.3f) %s" [$inst getName] $x $y $orient]
+}
+
+# The memories draw most of the power, so each pair of lanes puts its log columns back
+# to back on the slice boundary that the pair shares, near a column of ground bumps. An
+# even lane's column stands at the east side of its slice in R0 and an odd lane's at the
+# west side in MY. The log memory is 84 um tall and stands alone between the south and
+# north register bands, since a counter file stacked in its column would leave the
+# column almost no rows, and so no M8, beside it.
+set log_height [microns [[$log_ram(0) getMaster] getHeight]]
+set log_width [microns [[$log_ram(0) getMaster] getWidth]]
+set counter_height [microns [[$counter_ram(0) getMaster] getHeight]]
+set counter_width [microns [[$counter_ram(0) getMaster] getWidth]]
+set log_y [on_m4 [expr {$core_y0 + ($core_height - $log_height) / 2}]]
+set counter_y [on_m4 [expr {$core_y0 + ($core_height - $counter_height) / 2}]]
+
+# Each counter file stands beside its log column on the lane's side, in the same
+# orientation, so its pins face the lane's logic too and its update loop stays short.
+# It faces the log memory's pin edge across a gap of 12 um, which holds the log's hold
+# buffer channel and leaves the log pins behind the file room to route out.
+set log_gap 12.0
+
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     set slice_x [expr {$core_x0 + $lane * $slice_width}]
-    foreach inst [list $counter_ram($lane) $log_ram($lane)] y [list $counter_y $log_y] {
-        set master [$inst getMaster]
-        set width [microns [$master getWidth]]
-        set height [microns [$master getHeight]]
-        if {$lane % 2 == 0} {
-            set x [expr {$core_x0 + floor(($slice_x + $slice_width - $width - $core_x0) / $site_width) * $site_width}]
-            set orient R0
-            set channel_x [expr {$x - $halo - $channel}]
-        } else {
-            set x $slice_x
-            set orient MY
-            set channel_x [expr {$x + $width + $halo}]
-        }
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-        $inst setPlacementStatus FIRM
-
-        # Hold buffers for the macro inputs go in this channel, so the placer keeps logic out of it.
-        set blockage [odb::dbBlockage_create $block [dbu $channel_x] [dbu $y] \
-            [dbu [expr {$channel_x + $channel}]] [dbu [expr {$y + $height}]]]
-        $blockage setSoft
-        puts [format "macro %s: lane %d at (%.3f, %.3f) %s" [$inst getName] $lane $x $y [$inst getOrient]]
+    if {$lane % 2 == 0} {
+        set log_x [expr {$core_x0 + floor(($slice_x + $slice_width - $log_width - $core_x0) / $site_width) * $site_width}]
+        place_facing $log_ram($lane) $log_x $log_y R0
+        set x [expr {$log_x - 2 * $halo - $log_gap - $counter_width}]
+        set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width) * $site_width}]
+        place_facing $counter_ram($lane) $x $counter_y R0
+    } else {
+        place_facing $log_ram($lane) $slice_x $log_y MY
+        set x [expr {$slice_x + $log_width + 2 * $halo + $log_gap}]
+        set x [expr {$core_x0 + ceil(($x - $core_x0) / $site_width) * $site_width}]
+        place_facing $counter_ram($lane) $x $counter_y MY
     }
 }
 

@@ -5,7 +5,7 @@ HANDOFF_WORK ?= build/handoff_work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SHIFT_CORNERS := SS FF
 HANDOFF_MODES := func shift
-HANDOFF_SIGNOFF ?= build/signoff/fce/report.json
+HANDOFF_SIGNOFF ?= build/signoff/fce_wide/report.json
 
 HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) \
 	$(HANDOFF_SHIFT_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_shift_%.lib)
@@ -50,7 +50,7 @@ $(HANDOFF_DIR)/$(TOP)_spares.csv: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/
 
 # timing views and abstract
 HANDOFF_SESSION_INPUTS = $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_SPEF) flow/handoff.tcl flow/stage.tcl \
-	build/tech/tech.tcl constraints/fce_func.sdc constraints/fce_shift.sdc
+	build/tech/tech.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDCS): private LAYOUT_THREADS = 4
 
@@ -81,7 +81,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_SESSION_INPUTS)
 # The reference registers are chosen by OpenROAD's timer from the routed DEF, as
 # sign-off chooses them.
 $(HANDOFF_DIR)/fce_%.sdc: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_SPEF) flow/handoff_sdc.tcl flow/stage.tcl \
-		build/tech/tech.tcl constraints/fce_func.sdc constraints/fce_shift.sdc
+		build/tech/tech.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	$(call handoff_session,handoff_sdc,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),openroad -no_init -no_splash -exit)
 
 # copies

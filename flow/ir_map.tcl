@@ -43,7 +43,7 @@ if {[info exists ::env(IR_VCD)]} {
 # macro powers
 # Each memory draws its own Liberty power plus the rest of the specification's
 # figure, as the limits give it.
-set limits [open signoff/fce.limits.toml]
+set limits [open signoff/fce_wide.limits.toml]
 set extra_mw [dict create]
 foreach line [split [read $limits] \n] {
     if {[regexp {^macro_mw\.(\S+)\s*=\s*([0-9.]+)} $line -> master value]} {

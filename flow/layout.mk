@@ -16,7 +16,7 @@ endef
 
 # floorplan
 $(LAYOUT_DIR)/1_floorplan.sha256: $(LAYOUT_NETLIST) FORCE
-	@$(call update_stamp,$(LAYOUT_NETLIST) constraints/fce_func.sdc flow/floorplan.tcl $(LAYOUT_COMMON),$(TOOL_VERSIONS))
+	@$(call update_stamp,$(LAYOUT_NETLIST) $(FUNC_SDC) flow/floorplan.tcl $(LAYOUT_COMMON),$(TOOL_VERSIONS))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256 $(LAYOUT_NETLIST)
 	$(call layout_stage,1_floorplan,flow/floorplan.tcl)
@@ -45,7 +45,7 @@ scan: $(LAYOUT_DIR)/3_scan.odb
 
 # placement, scan chains and repair
 $(LAYOUT_DIR)/4_place.sha256: $(LAYOUT_DIR)/3_scan.odb FORCE
-	@$(call update_stamp,$(LAYOUT_DIR)/3_scan.odb constraints/fce_func.sdc flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
+	@$(call update_stamp,$(LAYOUT_DIR)/3_scan.odb $(FUNC_SDC) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
 		$(LAYOUT_COMMON),$(TOOL_VERSIONS))
 
 $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.sha256 $(LAYOUT_DIR)/3_scan.odb

@@ -11,16 +11,20 @@ set_voltage_domain -name Core -power VDD -ground VSS
 
 # M9 pitch from the lane slices
 set macros {}
+set log_rams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
+        if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+            lappend log_rams $inst
+        }
     }
 }
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
-set slice_width [expr {[microns [$core dx]] / ([llength $macros] / 2)}]
+set slice_width [expr {[microns [$core dx]] / [llength $log_rams]}]
 set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
-foreach inst $macros {
+foreach inst $log_rams {
     set box [$inst getBBox]
     set west [expr {fmod([microns [$box xMin]] - $core_x0 + 0.001, $slice_width)}]
     set east [expr {fmod([microns [$box xMax]] - $core_x0 + $site_width, $slice_width)}]
@@ -33,8 +37,8 @@ foreach inst $macros {
 # their halo. Straps under 0.5 um wide need only 0.04 um of space in the technology LEF, so
 # M9 is filled with 0.42 um straps on a 0.542 um step, the nets alternating, eight to a
 # quarter slice. The grid generator drops a strap that stands 0.06 um from its neighbour
-# and keeps one at 0.12 um. Pairs of macro columns meet on a slice boundary, which falls in a gap
-# between two straps, so a register file is crossed by seven straps of each net.
+# and keeps one at 0.12 um. Pairs of log columns meet on a slice boundary, which falls in a gap
+# between two straps, and even the 8.4 um register file is crossed by six straps of each net.
 set m9_pitch [expr {$slice_width / 12}]
 set m9_step [expr {$m9_pitch / 8}]
 set m9_width 0.42
@@ -88,7 +92,7 @@ add_pdn_connect -grid upper_grid -layers {M8 M9} -cut_pitch 0.114
 # The core M8 stops at the macro halo, so each macro gets M8 straps of its own in the gaps
 # between its M4 supply pins (pitch 0.768 um on the SRAM, 1.536 um on the register file).
 # Four cut columns keep the M7 pads of the macro stacks under the 0.64 um limit.
-define_pdn_grid -name ram_grid -voltage_domains Core -macro -cells fakeram_256x64 \
+define_pdn_grid -name ram_grid -voltage_domains Core -macro -cells fakeram_256x128 \
     -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid ram_grid -layer M8 -width 0.16 -spacing 0.224 -pitch 0.768 -offset 0.24 \
     -starts_with GROUND

@@ -10,12 +10,12 @@ if {[info exists ::env(LAYOUT_DIR)]} {
 }
 file mkdir $layout_dir
 
-set netlist build/synth/fce_top.v
+set netlist build/synth/fce_wide_top.v
 if {[info exists ::env(LAYOUT_NETLIST)]} {
     set netlist $::env(LAYOUT_NETLIST)
 }
 
-set func_sdc constraints/fce_func.sdc
+set func_sdc constraints/fce_wide_func.sdc
 if {[info exists ::env(FUNC_SDC)]} {
     set func_sdc $::env(FUNC_SDC)
 }

@@ -25,16 +25,16 @@ set spare_mix {
 
 # register classes, in the order in which they are tried
 set register_classes {
-    {^g_lane\\?\[([0-9]+)\\?\]\.u_lane\.s0_expected} expected
-    {^g_lane\\?\[([0-9]+)\\?\]\.u_lane\.s0_} received
-    {^g_lane\\?\[([0-9]+)\\?\]\.u_lane\.u_matrix} matrix
-    {^g_lane\\?\[([0-9]+)\\?\]\.u_lane\.s1_} compare
-    {^g_lane\\?\[([0-9]+)\\?\]\.u_lane\.} classify
-    {^g_lane\\?\[([0-9]+)\\?\]\.u_counters\.} counters
-    {^g_lane\\?\[([0-9]+)\\?\]\.u_log\.} log
-    {^u_stop\.} stop
-    {^u_regs\.} regs
-    {^u_regport\.} regport
+    {^u_top\.g_lane\\?\[([0-9]+)\\?\]\.u_lane\.s0_expected} expected
+    {^u_top\.g_lane\\?\[([0-9]+)\\?\]\.u_lane\.s0_} received
+    {^u_top\.g_lane\\?\[([0-9]+)\\?\]\.u_lane\.u_matrix} matrix
+    {^u_top\.g_lane\\?\[([0-9]+)\\?\]\.u_lane\.s1_} compare
+    {^u_top\.g_lane\\?\[([0-9]+)\\?\]\.u_lane\.} classify
+    {^u_top\.g_lane\\?\[([0-9]+)\\?\]\.u_counters\.} counters
+    {^u_top\.g_lane\\?\[([0-9]+)\\?\]\.u_log\.} log
+    {^u_top\.u_stop\.} stop
+    {^u_top\.u_regs\.} regs
+    {^u_top\.u_regport\.} regport
 }
 
 proc register_class {name} {
@@ -70,7 +70,7 @@ proc class_clock {class} {
 
 set lane_gates {}
 foreach inst [$block getInsts] {
-    if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.u_lane\.u_gate\.u_icg$} [$inst getName] -> lane]} {
+    if {[regexp {^u_top\.g_lane\\?\[([0-9]+)\\?\]\.u_lane\.u_gate\.u_icg$} [$inst getName] -> lane]} {
         dict set lane_gates $lane $inst
     }
 }

@@ -13,7 +13,7 @@ if {[info exists ::env(LAYOUT_THREADS)]} {
     set_thread_count $::env(LAYOUT_THREADS)
 }
 
-set modes [dict create func constraints/fce_func.sdc shift constraints/fce_shift.sdc]
+set modes [dict create func constraints/fce_wide_func.sdc shift constraints/fce_wide_shift.sdc]
 foreach mode [dict keys $modes] {
     set variable [string toupper $mode]_SDC
     if {[info exists ::env($variable)]} {

@@ -12,13 +12,15 @@ if {[info exists ::env(CHECK_CHAINS)]} {
 }
 
 # Tolerances: the outline ratio within 1 %, the starting utilization within half a point,
-# macro columns within one site of their slice boundary, chains within 10 % of each other.
+# log columns within one site of their slice boundary, chains within 10 % of each other.
 set ratio_target 2.0
 set ratio_tolerance 0.02
 set utilization_target 52.0
 set utilization_tolerance 0.5
 set halo 1.0
 set channel_least 4.5
+set band_least 12.0
+set counter_gap_least 10.0
 set balance_limit 1.10
 set chain_count 16
 
@@ -91,30 +93,38 @@ check {[llength $macros] == 2 * $lane_count} "[llength $macros] macros for $lane
 set slice_width [expr {double([$core dx]) / max(1, $lane_count)}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-# Each pair of lanes puts its columns back to back on their shared slice boundary: an even
-# lane's at the east side of its slice in R0, an odd lane's at the west side in MY. The
-# memories' pins are on their west edge in R0, so either way they face the lane's logic.
+# Each pair of lanes puts its log columns back to back on their shared slice boundary:
+# an even lane's at the east side of its slice in R0, an odd lane's at the west side in
+# MY. The memories' pins are on their west edge in R0, so either way they face the
+# lane's logic. The counter file stands beside its log column on the lane's side, in the
+# same orientation, with the log's channel and room to route between them.
 dict for {lane insts} $lanes {
-    if {$lane % 2 == 0} {
-        set column_edge [expr {[$core xMin] + ($lane + 1) * $slice_width}]
-        set orient R0
-        set pin_side west
-    } else {
-        set column_edge [expr {[$core xMin] + $lane * $slice_width}]
-        set orient MY
-        set pin_side east
-    }
+    set slice_x0 [expr {[$core xMin] + $lane * $slice_width}]
+    set slice_x1 [expr {$slice_x0 + $slice_width}]
     foreach inst $insts {
         set name [$inst getName]
         set box [$inst getBBox]
+        set master_name [[$inst getMaster] getName]
+        set orient [expr {$lane % 2 == 0 ? "R0" : "MY"}]
+        set pin_side [expr {$orient eq "R0" ? "west" : "east"}]
         check {[$inst getOrient] eq $orient} "macro $name is [$inst getOrient], not $orient"
-        set boundary_x [expr {$pin_side eq "west" ? [$box xMax] : [$box xMin]}]
-        check {abs($boundary_x - $column_edge) <= $site_width} \
-            [format "macro %s has its %s edge at x = %.3f um, off lane %d's slice boundary at %.3f um" \
-                $name [expr {$pin_side eq "west" ? "east" : "west"}] [um $boundary_x] $lane [um $column_edge]]
-        switch [[$inst getMaster] getName] {
-            fakeram_256x64 { set log_box $box }
-            fakeregfile_64x64 { set counter_box $box }
+        check {[$box xMin] >= $slice_x0 - $site_width && [$box xMax] <= $slice_x1 + $site_width} \
+            [format "macro %s at x = %.3f um lies outside lane %d's slice" $name [um [$box xMin]] $lane]
+        switch $master_name {
+            fakeram_256x128 {
+                set log_box $box
+                set column_edge [expr {$lane % 2 == 0 ? $slice_x1 : $slice_x0}]
+                set boundary_x [expr {$lane % 2 == 0 ? [$box xMax] : [$box xMin]}]
+                check {abs($boundary_x - $column_edge) <= $site_width} \
+                    [format "log macro %s ends at x = %.3f um, off lane %d's slice boundary at %.3f um" \
+                        $name [um $boundary_x] $lane [um $column_edge]]
+            }
+            fakeregfile_64x64 {
+                set counter_box $box
+            }
+            default {
+                check 0 "macro $name is a $master_name"
+            }
         }
 
         # keep-out around the macro
@@ -144,8 +154,19 @@ dict for {lane insts} $lanes {
         }
         check $channel "macro $name has no channel on its pin side"
     }
+
+    # The log memory stands alone between the bands: nothing above or below it.
     if {[info exists log_box] && [info exists counter_box]} {
-        check {[$log_box yMin] >= [$counter_box yMax]} "lane $lane's log macro is not above its counter macro"
+        set least [expr {round((2 * $halo + $counter_gap_least) * $dbu)}]
+        if {$lane % 2 == 0} {
+            set gap [expr {[$log_box xMin] - [$counter_box xMax]}]
+        } else {
+            set gap [expr {[$counter_box xMin] - [$log_box xMax]}]
+        }
+        check {$gap >= $least} [format "lane %d's counter macro stands %.3f um from its log macro's pin side" $lane [um $gap]]
+        set bands_least [expr {round($band_least * $dbu)}]
+        check {[$log_box yMin] - [$core yMin] >= $bands_least && [$core yMax] - [$log_box yMax] >= $bands_least} \
+            "lane $lane's log macro leaves under $band_least um for a register band"
     }
     unset -nocomplain log_box counter_box
 }

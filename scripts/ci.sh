@@ -33,15 +33,16 @@ signoff_verdict() {
     test $status -eq 0
 }
 
-step function signoff_verdict signoff/fce.toml build/ci/function \
+step function signoff_verdict signoff/fce_wide.toml build/ci/function \
     --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j 4
+step base-bench signoff_verdict signoff/fce.toml build/ci/base_bench --only lock,design,bench -j 4
 step lane-hold make lane-hold-sim
 step flow make ci-flow
 step spares make spare-check
 step equivalence make equiv
 step synchronizers make sync-check SYNC_DB=build/layout/4_place.odb
-step slvt make slvt SLVT_INPUTS="build/synth/fce_top.v build/layout/placed.v"
-step early signoff_verdict signoff/fce.toml build/ci/early --early build/layout/4_place.def -j 4
+step slvt make slvt SLVT_INPUTS="build/synth/fce_wide_top.v build/layout/placed.v"
+step early signoff_verdict signoff/fce_wide.toml build/ci/early --early build/layout/4_place.def -j 4
 
 for name in "${failures[@]}"; do
     echo "ci: failed: $name"

@@ -3,7 +3,7 @@
 Run as
     klayout -zz -r scripts/gds_merge.py -rd def_file=DEF \
         -rd gds_files="CELL.gds ..." -rd lef_files="TECH.lef CELL.lef ..." \
-        -rd tech_file=TECH.lyt -rd top=fce_top -rd out_file=OUT.gds \
+        -rd tech_file=TECH.lyt -rd top=fce_wide_top -rd out_file=OUT.gds \
         [-rd allow_empty=REGEX]
 or with the same names as --options through python and the klayout module.
 """

@@ -2,7 +2,7 @@
 
 Run as
     klayout -zz -r scripts/handoff_gds.py -rd gds_file=GDS -rd lef_file=LEF \
-        -rd def_file=DEF -rd top=fce_top
+        -rd def_file=DEF -rd top=fce_wide_top
 """
 
 import re

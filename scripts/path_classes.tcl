@@ -25,7 +25,9 @@ set classes [list \
     "compare to syndrome (S1 to S2)" [list -from [get_cells *u_lane.s1_*] -to [get_cells *u_lane.s2_*]] \
     "syndrome to class (S2 to S3)" [list -from [get_cells *u_lane.s2_*] -to [get_cells *u_lane.s3_*]] \
     "class to events (S3 to S4)" [list -from [get_cells *u_lane.s3_*]] \
-    "stop count and limit to fail_stop" [list -to [pins_of u_stop.fail_stop* input]] \
+    "failing-bit counts" [list -to [get_cells *u_lane.g_wide.*]] \
+    "stop count and limit to fail_stop" [list -to [pins_of u_top.u_stop.fail_stop* input]] \
+    "counter update" [list -to [get_cells *u_counters.*]] \
     "memory read data" [list -from $macro_outputs] \
     "memory inputs" [list -to $macro_inputs] \
     "read data inputs" [list -from [get_ports {rd_valid* rd_data* rd_tag*}]] \
@@ -33,7 +35,7 @@ set classes [list \
     "fail outputs" [list -to [get_ports fail_*]] \
     "crossings" [list -from [get_clocks reg_clk] -to [get_clocks clk]] \
     "crossings back" [list -from [get_clocks clk] -to [get_clocks reg_clk]] \
-    "register block" [list -to [get_cells u_regs.*]] \
+    "register block" [list -to [get_cells u_top.u_regs.*]] \
 ]
 
 puts [format "path_classes: %s, func at SS, clocks %s" $database \

@@ -33,10 +33,10 @@ fi
 layout=build/layout
 
 # The committed feed points must lie on the straps of the layout just built.
-step bump-sites bash -c "python3 scripts/bump_sites.py $layout/final.def build/signoff_checks/fce_bumps.toml \
-    && cmp build/signoff_checks/fce_bumps.toml signoff/fce_bumps.toml"
+step bump-sites bash -c "python3 scripts/bump_sites.py $layout/final.def build/signoff_checks/fce_wide_bumps.toml \
+    && cmp build/signoff_checks/fce_wide_bumps.toml signoff/fce_wide_bumps.toml"
 step frame make frame-check
-step sign-off signoff run signoff/fce.toml -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-}
+step sign-off signoff run signoff/fce_wide.toml --out build/signoff/fce_wide -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-}
 step equivalence make equiv-final
 step lane-hold make lane-hold-sim
 step stop-latency make gate-sim GATE_NETLIST=$layout/final.v

@@ -10,7 +10,7 @@ if {![info exists ::env(FLOW_HOME)]} {
 set platform [file join $::env(FLOW_HOME) platforms asap7]
 set vts {R L}
 set corners {SS TT FF}
-set macros {fakeregfile_64x64 fakeram_256x64}
+set macros {fakeregfile_64x64 fakeram_256x64 fakeram_256x128}
 
 proc kit_file {path} {
     if {![file readable $path]} {
