@@ -151,21 +151,26 @@ module fce_tb;
   // design. Sign-off builds the bench without FCE_LANE_HOLD, because its runs
   // may not reach inside and its gate and mutant runs use flattened netlists.
 `ifdef FCE_LANE_HOLD
+`ifdef FCE_WIDE
+`define FCE_CORE dut.u_top
+`else
+`define FCE_CORE dut
+`endif
   localparam int STAGE_BITS = 1044;
   logic [STAGE_BITS-1:0] lane_stages[L];
 
   for (genvar l = 0; l < L; l++) begin : g_stages
     assign lane_stages[l] = {
-      dut.g_lane[l].u_lane.s0_valid, dut.g_lane[l].u_lane.s0_received, dut.g_lane[l].u_lane.s0_expected,
-      dut.g_lane[l].u_lane.s0_tag,
-      dut.g_lane[l].u_lane.s1_valid, dut.g_lane[l].u_lane.s1_error, dut.g_lane[l].u_lane.s1_tag,
-      dut.g_lane[l].u_lane.s2_valid, dut.g_lane[l].u_lane.s2_syndrome0, dut.g_lane[l].u_lane.s2_syndrome1,
-      dut.g_lane[l].u_lane.s2_zero0, dut.g_lane[l].u_lane.s2_one0, dut.g_lane[l].u_lane.s2_zero1,
-      dut.g_lane[l].u_lane.s2_one1, dut.g_lane[l].u_lane.s2_link, dut.g_lane[l].u_lane.s2_fail,
-      dut.g_lane[l].u_lane.s2_first, dut.g_lane[l].u_lane.s2_tag,
-      dut.g_lane[l].u_lane.s3_valid, dut.g_lane[l].u_lane.s3_class0, dut.g_lane[l].u_lane.s3_class1,
-      dut.g_lane[l].u_lane.s3_link, dut.g_lane[l].u_lane.s3_fail, dut.g_lane[l].u_lane.s3_syndrome0,
-      dut.g_lane[l].u_lane.s3_syndrome1, dut.g_lane[l].u_lane.s3_first, dut.g_lane[l].u_lane.s3_tag};
+      `FCE_CORE.g_lane[l].u_lane.s0_valid, `FCE_CORE.g_lane[l].u_lane.s0_received, `FCE_CORE.g_lane[l].u_lane.s0_expected,
+      `FCE_CORE.g_lane[l].u_lane.s0_tag,
+      `FCE_CORE.g_lane[l].u_lane.s1_valid, `FCE_CORE.g_lane[l].u_lane.s1_error, `FCE_CORE.g_lane[l].u_lane.s1_tag,
+      `FCE_CORE.g_lane[l].u_lane.s2_valid, `FCE_CORE.g_lane[l].u_lane.s2_syndrome0, `FCE_CORE.g_lane[l].u_lane.s2_syndrome1,
+      `FCE_CORE.g_lane[l].u_lane.s2_zero0, `FCE_CORE.g_lane[l].u_lane.s2_one0, `FCE_CORE.g_lane[l].u_lane.s2_zero1,
+      `FCE_CORE.g_lane[l].u_lane.s2_one1, `FCE_CORE.g_lane[l].u_lane.s2_link, `FCE_CORE.g_lane[l].u_lane.s2_fail,
+      `FCE_CORE.g_lane[l].u_lane.s2_first, `FCE_CORE.g_lane[l].u_lane.s2_tag,
+      `FCE_CORE.g_lane[l].u_lane.s3_valid, `FCE_CORE.g_lane[l].u_lane.s3_class0, `FCE_CORE.g_lane[l].u_lane.s3_class1,
+      `FCE_CORE.g_lane[l].u_lane.s3_link, `FCE_CORE.g_lane[l].u_lane.s3_fail, `FCE_CORE.g_lane[l].u_lane.s3_syndrome0,
+      `FCE_CORE.g_lane[l].u_lane.s3_syndrome1, `FCE_CORE.g_lane[l].u_lane.s3_first, `FCE_CORE.g_lane[l].u_lane.s3_tag};
   end
 
   localparam int HOLD_SETTLE = 8;
