@@ -50,3 +50,20 @@ fce_metal,setup_slack_ns,0.10039
 fce_metal,synth_cells,46446
 fce_metal,timed_endpoints,60997
 fce_metal,wire_length_um,524130
+fce_wide,bench_compared_gbps,1024
+fce_wide,bench_stop_latency_cycles,5
+fce_wide,bench_traffic_end_ns,10496.4
+fce_wide,bench_traffic_start_ns,7336.4
+fce_wide,cell_area_um2,10068.3
+fce_wide,core_area_um2,28302.9
+fce_wide,die_area_um2,29080
+fce_wide,excepted_endpoints,176
+fce_wide,exceptions,13
+fce_wide,hold_slack_ns,0.006498
+fce_wide,max_delays_ns,1
+fce_wide,period_ns,1
+fce_wide,power_mw,63.6858
+fce_wide,setup_slack_ns,0.077229
+fce_wide,synth_cells,51518
+fce_wide,timed_endpoints,67376
+fce_wide,wire_length_um,639292

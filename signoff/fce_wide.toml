@@ -1,4 +1,4 @@
-include = ["signoff/fce_wide.limits.toml"]
+include = ["signoff/fce_wide.limits.toml", "signoff/fce_wide_bumps.toml"]
 design = "design_wide.json"
 patience = 3
 
