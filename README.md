@@ -13,9 +13,78 @@ Release 2.2 is the first such fix: one bit per lane in `STOP_MASK` that keeps a
 weak lane out of the stop count, built from spare cells of release 2.1 in metal
 and via alone. Releases 1.0 to 1.2 ran at 900 MHz.
 
-<img src="doc/images/layout_2_1.png" width="480" alt="Routed layout of release 2.1, which release 2.2 keeps but for 57 rerouted nets: four lane slices, the memory columns of lanes 0 and 1 and of lanes 2 and 3 back to back on their shared slice boundaries">
+Laager-FCE-W (`fce_wide_top`) is a derivative block that keeps every function of
+release 2.2 and widens each lane's fail-log records from 64 to 128 bits (time
+stamp, failing-bit counts of both codewords and link parity fail bits), on one
+`fakeram_256x128` per lane, with a free-running `TIME` register. One RTL serves
+both: `fce_top` with `LOG_BITS` = 64 is the base block, 128 the derivative. Main
+builds the derivative; the base configuration is run at RTL.
 
-## Targets and results
+## Laager-FCE-W: state at RTL freeze
+
+**RTL freeze is declared at commit e74786a** (the RTL of commit 7e3ab29, which
+the first full pass below was built from). A later RTL change needs a reason from
+a report, a review or a failing test.
+
+The first full pass was `make signoff` (`scripts/signoff.sh` with
+`SIGNOFF_ARGS=--record`) on the layout of commit 8c2a8f2: the whole sign-off of
+`signoff/fce_wide.toml` ended **SIGNOFF PASS** with 28 checks (not applicable:
+frozen, antenna, rebuilt, levels, faults, record), and 15 of the 16 project
+checks passed. The lane hold run failed to compile on a bench path
+(`g_lane` under the derivative's `u_top`); the bench was mended in commit
+e74786a and `make lane-hold-sim` then passed (BENCH PASS), but the whole script
+was not run again after it. Nothing is pending in sign-off, so `signoff/` holds
+no pending list. Figures in [runs/signoff.csv](runs/signoff.csv) (rows `fce_wide`)
+and the run record [Laager-FCE-W, first synthesis and first full
+pass](runs/18_wide_first_pass.rst).
+
+<img src="doc/images/layout_wide_first_pass.png" width="480" alt="Routed layout of the derivative's first full pass: four lane slices, the log columns of lanes 0 and 1 and of lanes 2 and 3 back to back on their shared slice boundaries, each counter file beside its log column on the lane's side">
+
+| Figure | Base block, release 2.2 | Derivative, budget | Derivative, first pass | Source |
+|---|---|---|---|---|
+| Setup at SS, func | +100.4 ps | toward >= 0 | +77.2 ps (flow: TT +214.1, FF +258.0) | sign-off slack |
+| Hold at SS and FF, both modes | +6.4 ps at FF | toward >= 0 | +6.5 ps worst (flow: +28.6 SS, +8.9 FF) | sign-off slack, flow |
+| Shift mode setup at SS | +4,594 ps | >= 0 | +4,583 ps (flow) | flow |
+| Placed instances without taps, macros and spares | 53,314 | <= 60,500 | 59,028 (565 hold cells added, 1,780 resized) | `make hold-check` |
+| Cell area after routing | 9,184.5 um2 | <= 10,100 um2 | 10,068.3 um2 | sign-off goals |
+| Power on the workload, TT | 54.39 mW | <= 66.0 mW | 63.69 mW | sign-off goals |
+| Static IR drop, TT | 2.26% / 2.36% | <= 3% per rail | 2.08% worst rail | sign-off ir |
+| Clock insertion, skew (registers, spare flip-flops, macro pins), SS | 255.2 ps, 45.4 ps | <= 350 ps, <= 80 ps | 254.6 ps, 44.4 ps (TT 187.9, 31.1; FF 153.2, 27.4) | `make clock-report` |
+| Compared data; stop latency | 1,024.0 Gb/s; 5 | >= 1,024.0; 5 | 1,024.0 Gb/s; 5 (RTL and final netlist) | bench, `make gate-sim` |
+| Outline | 210.384 x 105.030 um | 2:1 at 52% starting utilization | die 241.488 x 120.420 um (29,080 um2), core 239.328 x 118.260 um, 52.03% | floorplan, `make frame-check` |
+| Synthesis | 46,446 cells | | 51,526 cells, 8,172.4 um2 of cells and 6,554.2 um2 of macros (sign-off counts 51,518) | synthesis |
+| Scan | 16 chains within 10% | 16 within 10% | 816 to 817 flip-flops; shift simulation passes | `make scan-sim` |
+| SLVT instances | 0 | 0 | 0 | `make slvt` |
+| Mutants; coverage | 29 of 30; 99.6% lines | 85%, 70%, 90% | 93.3% all, 90.0% control; 99.6% lines, 99.2% branches | sign-off mutants, coverage |
+| Spare check | passes | passes | passes on the placed and the final DEF | `make spare-check` |
+
+Closed at this freeze: the specification (`doc/interface.rst`) of the 128-bit
+record, `LOG_RECORD_STAMP`, `LOG_RECORD_COUNT`, `TIME` and where requests meet;
+release 2.2's lane exclusion folded into the RTL, model and bench; the RTL of
+both configurations; the bench of both configurations (fce_wide 16 of 16 runs,
+fce 15 of 15 at `--only lock,design,bench`); `make equiv-2.2`, which proves the
+base configuration equal to release 2.2's patched RTL (EQUIVALENT against both
+RTLs, and NOT-EQUIVALENT with the lane exclusion taken out); constraints,
+floorplan (counter file beside its log column), grid, bump feed points, spares,
+scan, clock tree, routing, GDS and the whole sign-off of the first pass.
+
+Open: the outline joins the limits as a goal on `die_area_um2` (29,080 um2) once
+it is locked; closure and release follow. The arrangement trial's pictures were
+not kept (see the run record). The plan's section on the derivative has not yet
+been brought up to the first pass's figures; the run record holds them.
+
+### Releases 2.1 and 2.2
+
+Main's RTL changed with the derivative, so main no longer rebuilds the 2.1 layout
+or the 2.2 metal-only change. Each is built from its own commit in a clean clone:
+
+    git clone <repository> fce-2.1 && cd fce-2.1 && git checkout 4404779 && make signoff
+    git clone <repository> fce-2.2 && cd fce-2.2 && git checkout 8d1493f && make signoff
+
+The sections below, up to "Known weaknesses", describe those releases as they were
+signed off; the commands they name run in those commits.
+
+## Targets and results of releases 2.1 and 2.2
 
 Release 2.2 was built by `make signoff` from a clean clone of commit c1489d7. The
 run rebuilt the release 2.1 layout from its sources, found its final DEF to have
@@ -240,6 +309,29 @@ the tables above.
 
 ## Known weaknesses
 
+Of the derivative, at its first full pass:
+
+- The mutant run leaves survivors 17 (a counter memory's write clock inverted)
+  and 28 (a syndrome matrix bit stuck at 1) of all mutants, and the control
+  mutants 98 (`probe_start` stuck at 0) and 103 (a lane clock gate held open);
+  93.3% and 90.0% are caught by the main bench. They are listed here, not yet
+  answered by better tests.
+- The stamp and `TIME` paths and the population counts were timed at 1.0 ns with
+  +77.2 ps of setup at SS; hold at FF is +6.5 ps at sign-off, as thin as the base
+  block's.
+- The first full pass's script run ended with the lane hold run failing on a
+  bench path; it passed after the fix, but the whole script was not run again.
+- The arrangement trial (counter file beside or across the slice) ran on the
+  provisional outline of 240.192 x 119.070 um core, before the RTL was complete,
+  and its pictures were lost with the machine that made them; its figures stand
+  in the run record.
+- Sign-off's DRC deck ran on 65 of the derivative's 325 windows (its own
+  sampling).
+- CI runs the derivative's flow through placement only; equivalence with release
+  2.2 (`make equiv-2.2`) is not in CI.
+
+Of releases 2.1 and 2.2 (their commits):
+
 - The mutant run of sign-off leaves one survivor of 30: lane 3's clock gate held
   open, which changes power only and is not visible at the ports. The bench built
   with `FCE_LANE_HOLD` catches it (`make lane-hold-sim`, in CI), but sign-off's
@@ -271,9 +363,8 @@ the tables above.
 - The hold cells rose from 316 to 588 against release 2.0, mostly on input bits
   and memory inputs at the ECO stage. The S0 registers that took a hold cell lie a
   little nearer a spare group than the others, but the cause was not isolated.
-- The trial metal-only change is not released and was not run again for 2.2.
-  Its own bench, gate simulation, rtl, structure, crossings, clocks, DRC and LVS
-  checks were never run. It uses group g61, which release 2.2 now uses too.
+- The trial metal-only change was not released and was not run again for 2.2;
+  it is no longer on main.
 - Release 2.2's read-back costs the result bits 8 to 11 about 100 ps of setup at
   SS (+92.3 ps left in the flow's timing), and bit 8's request gates lie 24 um
   from `request[0]`, beyond the 20 um reach, since no fourth `clk` group reaches
@@ -318,16 +409,15 @@ the tables above.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file, top `fce_top` |
+| `rtl/` | SystemVerilog RTL, one module per file, tops `fce_top` (base) and `fce_wide_top` (derivative) |
 | `model/` | Reference model and the behavioural models of both memories |
 | `tb/` | Self-checking testbench, its netlist wrapper, scan shift and four-state reset benches |
 | `tests/` | A second self-checking bench: traffic through core resets, saturated dropped counts and stop status writes |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Floorplan, grid, scan, spare cells, placement, clock tree, chain order, routing, ECO, finishing, metal-only change, grid analysis and hand-off scripts, and the digest of release 1.2's outline and pins |
-| `scripts/` | Technology set-up, SLVT count, clock and hold reports, spare check, list, reach and picture, mask check, capture changes, changed paths, path classes, hold correlation, floorplan check, GDS merge and check, bump sites, drop summary |
-| `eco/` | Release 2.2's metal-only change (`stop_exclusion/`: RTL, model and bench patches, change file, register pairs, design description, the start layout's digest and the released 2.1 GDS's base-layer digests) and the trial change on the spares |
+| `constraints/` | SDC for the `func` and `shift` modes, of the base block and of the derivative |
+| `flow/` | Floorplan, grid, scan, spare cells, placement, clock tree, chain order, routing, ECO, finishing, grid analysis and hand-off scripts, and the digest of the derivative's outline and pins |
+| `scripts/` | Technology set-up, SLVT count, clock and hold reports, spare check, list and picture, path classes, hold correlation, floorplan check, GDS merge and check, bump sites, drop summary |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | Sign-off configurations of the block, of release 2.2's metal-only change and of the trial change, locked limits and bump feed points |
+| `signoff/` | Sign-off configurations of the base block (`fce.toml`, run at RTL) and of the derivative (`fce_wide.toml`), locked limits and the derivative's bump feed points |
 | `doc/` | Plan, interface specification, integration notes, design review |
 | `runs/` | Table of runs and a record of each run that decided something |
 
@@ -339,24 +429,20 @@ sign-off. Only a sign-off run that ends `SIGNOFF PASS` signs the design off.
 
 | Command | Does |
 |---|---|
-| `make ci` | The landing checks: sign-off's lock, design, bench, mutants and coverage, the patched bench of release 2.2, the lane hold run, the flow through placement, the spare check of the placed layout, equivalence of the placed netlist with the RTL, the synchronizer check, the SLVT count and sign-off's early check. It ends with a line `ci: N passed, N failed`. This is the test command. |
+| `make ci` | The landing checks: sign-off's lock, design, bench, mutants and coverage of the derivative, the base configuration's bench, the lane hold run, the flow through placement, the spare check of the placed layout, equivalence of the placed netlist with the RTL, the synchronizer check, the SLVT count and sign-off's early check. It ends with a line `ci: N passed, N failed`. This is the test command. |
 | `make final gds` | The layout through routing, ECO and finishing, and the GDS, which is written only after `make frame-check` passes |
-| `make frame-check` | The final DEF's DIEAREA line and PINS section against release 1.2's digest |
+| `make frame-check` | The final DEF's DIEAREA line and PINS section against the derivative's recorded digest |
 | `make handoff` | The hand-off views in `build/handoff`, read back and checked, with the SLVT count of the final netlist and DEF, the spare list, and each functional SDC timed at 1.111 ns. Its timing comparison needs a sign-off report of the same layout (`HANDOFF_SIGNOFF`). |
-| `make signoff` | Everything from a clean checkout: the 2.1 layout, its whole sign-off and project checks, then the metal-only change of release 2.2, its whole sign-off and project checks |
-| `make metal-copy`, `make metal-synth` | The patched RTL, model and bench in `build/metal`, and the synthesis of the patched RTL |
-| `make metal-start`, `make metal-gds` | A copy of the final 2.1 layout with its digest checked, and the change applied to it by the metal-only stage, to GDS |
-| `make metal-equiv`, `make metal-handoff`, `make metal-image` | Equivalence of the 2.2 netlist with the patched RTL; the 2.2 hand-off in `build/handoff_2_2` (needs the 2.2 sign-off report); the pictures of the change |
-| `make mask-check` | The layers whose merged shapes differ between the 2.1 and 2.2 GDS, failing at or below M1 |
+| `make signoff` | Everything from a clean checkout: the derivative's layout to GDS, its whole sign-off (`signoff/fce_wide.toml`) and the project checks |
+| `make equiv-2.2` | The base configuration of the RTL proved equal to release 2.2's patched RTL, taken from commit 8d1493f |
 | `make spare-check` | The spares of a layout (`SPARE_DEF`, the placed one by default) against the record of their placement, with the pins of a change file left to it (`SPARE_CHANGE`) |
 | `make spares-image` | The spare cells drawn over the final layout (`build/layout/spares.png`) |
-| `make metal-trial` | The trial metal-only change on a copy of the final layout (`make trial-start` first), with the spare check, equivalence and sign-off's frozen and equiv checks; `make trial-slack` adds sign-off's slack check |
 | `make equiv-final` | The equivalence check of the final netlist against the RTL |
 | `make gate-sim` | The workload on the final netlist: stop latency and a VCD for power |
 | `make scan-sim`, `make xprop-sim` | Scan shift through every chain, four-state reset run |
 | `make lane-hold-sim` | The bench with the disabled-lane hold check |
 | `make clock-report`, `make hold-report` | Clock insertion and skew (`CLOCK_NAME`, `CLOCK_LAYOUT`); hold cells by cause and instances by kind |
-| `make hold-check` | The hold report, failing above 2,000 added hold cells or 53,500 placed instances without the spares |
+| `make hold-check` | The hold report, failing above 2,000 added hold cells or 60,500 placed instances without the spares |
 | `make sync-check` | Every path into a synchronizer's first stage starts on the other clock |
 | `make ir-map IR_STAGE=5_cts IR_ACTIVITY=0.1` | The project's own static drop analysis of a stage, for comparing layouts |
 
