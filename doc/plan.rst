@@ -1112,6 +1112,59 @@ because the released next request runs out to the group and back, and the
 read-back costs the result bits about 100 ps, which sign-off's worst path does
 not see.
 
+Wide-log derivative (Laager-FCE-W)
+----------------------------------
+
+Laager-FCE-W keeps every function of release 2.2 and widens each lane's log
+record from 64 to 128 bits. One RTL serves both blocks: ``fce_top`` takes
+``LOG_BITS`` (64 the base block, 128 the derivative), and ``fce_wide_top`` holds
+``fce_top`` with ``LOG_BITS`` = 128 so that its netlist, LEF macro and GDS cell
+carry their own name.
+
+Units and pipeline. Each lane forms its record in ``fce_lane``. In the wide
+configuration two 136-bit population counts (``fce_population``, carry-save
+levels of full adders, registered after levels 4 and 8) count the failing bits
+of codeword 0 and codeword 1 over 128 data and 8 check bits, on a log stage of
+their own; the link parity fail bits are carried beside them. The log write
+therefore comes later than in release 2.2; the stop path, the counters, the
+classifier and the timing of ``fail_*`` are those of the base block.
+``fce_log_ram`` picks ``fakeram_256x64`` or ``fakeram_256x128`` by ``LOG_BITS``
+in generate branches.
+
+Stamps. ``TIME`` counts core clock edges in ``fce_regs``; the core reset clears
+it, the register-port reset keeps it, a write loads it and it wraps from 2^32-1
+to 0. A second count trails ``TIME`` by the pipeline depth to the log stage, so a
+record's stamp is the count of the edge at which its burst entered, as the
+specification's section on time stamps gives it, and no stamp is carried per
+lane. ``TIME`` is read through the ``STOP_COUNT`` read path.
+
+Sizes. The first synthesis of the complete RTL gave 51,526 cells, 8,172.4 um2 of
+standard cells and 6,554.2 um2 of macros, against 46,454 cells of the base
+configuration. The first full pass placed 59,028 instances without taps, macros
+and spares (budget 60,500), and routed 10,068.3 um2 of cells (budget 10,100).
+
+Floorplan. A 2:1 die at 52% starting utilization: die 241.488 x 120.420 um
+(29,080 um2), core 239.328 x 118.260 um. Each log memory stands alone in its
+column between the south and north register bands (case WL-1), the columns of
+lanes 0 and 1 and of lanes 2 and 3 back to back on their shared slice
+boundaries, R0 and MY. Each counter file stands beside its log column on the
+lane's side, facing the log pins across a 12 um gap that holds the log's hold
+buffer channel. The trial on a provisional outline gave, beside against across
+the slice: counter loop setup +224.0 and +103.9 ps, worst static drop with the
+bumps 25 um off the seams 2.77% and 2.86%, first-route overflow 15,673 and
+13,043, both routed clean; beside was chosen. Pins keep the base block's edges
+and order.
+
+Power and IR. M8 and M9 grid with every macro crossed by both rails; bump feed
+points on a 50 um pitch for each rail over the new outline, generated from the
+routed DEF. Budget 66.0 mW and 3% per rail; the first pass drew 63.69 mW on the
+workload at TT with 2.08% on the worst rail.
+
+Timing at 1.0 ns. Placed setup at SS with scan flops, clock gates, OCV and
+uncertainty was +80.0 ps, within 5% of the period, so no long path called for an
+RTL change; sign-off of the first pass read +77.2 ps of setup at SS and +6.5 ps
+of hold.
+
 RTL freeze
 ----------
 
@@ -1124,6 +1177,11 @@ a failing test, and the outline is kept.
 The RTL of release 2.0 is release 1.2's with the stop limit folded in, and it was
 frozen after the first full pass at 1.0 ns, which met setup at every stage of the
 layout without an RTL change. The outline is release 1.0's.
+
+The derivative's RTL is frozen at commit 7e3ab29, after its first full pass
+(SIGNOFF PASS of ``signoff/fce_wide.toml`` with 28 checks) called for no RTL
+change, with the outline above. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 Stop limit
 ----------

@@ -94,5 +94,5 @@ ended BENCH PASS; the whole script was not run again. The layout picture is
 CI
 --
 
-``make ci`` on a clean clone of commit 7492161 plus the README: 9 passed, 0
+``make ci`` on a clean clone of commit 7492161: 9 passed, 0
 failed, 661 s of steps (function 422 s, early 150 s).
