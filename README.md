@@ -70,8 +70,8 @@ scan, clock tree, routing, GDS and the whole sign-off of the first pass.
 
 Open: the outline joins the limits as a goal on `die_area_um2` (29,080 um2) once
 it is locked; closure and release follow. The arrangement trial's pictures were
-not kept (see the run record). The plan's section on the derivative has not yet
-been brought up to the first pass's figures; the run record holds them.
+not kept (see the run record). Integration notes for the derivative are not yet
+written.
 
 ### Releases 2.1 and 2.2
 
