@@ -104,3 +104,9 @@ min = 1024.0
 [[goal]]
 figure = "bench_stop_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 241.488 um x 120.420 um, 2:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 29079.5
+max = 29080.5
