@@ -20,7 +20,7 @@ cat $(LAYOUT_DIR)/$(1).time
 endef
 
 # The threads are pinned for these runs alone, not for the placement behind them.
-$(LAYOUT_DIR)/5_cts.odb $(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.odb: \
+$(LAYOUT_DIR)/5_cts.odb $(LAYOUT_DIR)/6_groute.odb $(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.odb: \
 	private LAYOUT_THREADS = $(BACKEND_THREADS)
 
 # clock tree
@@ -140,12 +140,15 @@ sync-check:
 # (IR_ACTIVITY); the stage is not a prerequisite, so that the map never starts a run
 IR_STAGE ?= 5_cts
 
+# IR_BUMP_SHIFT moves the bump map east by that many um.
+IR_WORK = $(LAYOUT_DIR)/ir_$(IR_STAGE)$(if $(IR_BUMP_SHIFT),_shift$(IR_BUMP_SHIFT))
+
 ir-map:
 	@test -f $(LAYOUT_DIR)/$(IR_STAGE).odb || { echo "ir-map: FAIL $(LAYOUT_DIR)/$(IR_STAGE).odb is missing"; exit 1; }
 	LAYOUT_DIR=$(LAYOUT_DIR) IR_STAGE=$(IR_STAGE) $(if $(IR_VCD),IR_VCD=$(IR_VCD) IR_VCD_SCOPE=$(IR_VCD_SCOPE)) \
-		$(if $(IR_ACTIVITY),IR_ACTIVITY=$(IR_ACTIVITY)) $(PNR_RUN) flow/ir_map.tcl \
-		> $(LAYOUT_DIR)/ir_$(IR_STAGE).log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/ir_$(IR_STAGE).log; exit 1; }
-	python3 scripts/ir_summary.py $(LAYOUT_DIR)/ir_$(IR_STAGE) $(LAYOUT_DIR)/ir_$(IR_STAGE)/map.png
+		$(if $(IR_ACTIVITY),IR_ACTIVITY=$(IR_ACTIVITY)) $(if $(IR_BUMP_SHIFT),IR_BUMP_SHIFT=$(IR_BUMP_SHIFT)) \
+		$(PNR_RUN) flow/ir_map.tcl > $(IR_WORK).log 2>&1 || { tail -n 20 $(IR_WORK).log; exit 1; }
+	python3 scripts/ir_summary.py $(IR_WORK) $(IR_WORK)/map.png
 
 .PHONY: ir-map
 
@@ -159,3 +162,24 @@ spares-image:
 	grep '^spares_image:' $(LAYOUT_DIR)/spares_image.log
 
 .PHONY: spares-image
+
+# A floorplan trial stops the routing stage on its global routes (6_groute.odb).
+$(LAYOUT_DIR)/6_groute.odb: $(LAYOUT_DIR)/5_cts.odb
+	mkdir -p $(LAYOUT_DIR)
+	ROUTE_STOP=global LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(BACKEND_THREADS) \
+		$(PNR_RUN) flow/route.tcl > $(LAYOUT_DIR)/6_groute.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/6_groute.log; exit 1; }
+	grep '^route:' $(LAYOUT_DIR)/6_groute.log
+
+groute: $(LAYOUT_DIR)/6_groute.odb
+
+# the global routes' congestion, routed again by the open global router from the
+# placement that the routing stage wrote after its repair
+$(LAYOUT_DIR)/groute_congestion.png: $(LAYOUT_DIR)/6_groute.def flow/congestion_image.tcl
+	LAYOUT_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -threads $(BACKEND_THREADS) \
+		flow/congestion_image.tcl > $(LAYOUT_DIR)/congestion_image.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/congestion_image.log; exit 1; }
+	grep '^congestion_image:' $(LAYOUT_DIR)/congestion_image.log
+
+congestion-image: $(LAYOUT_DIR)/groute_congestion.png
+
+.PHONY: groute congestion-image

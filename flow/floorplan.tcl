@@ -67,7 +67,7 @@ foreach lib [[ord::get_db] getLibs] {
 # The outline was sized at 52% starting utilization from the first synthesis of the
 # whole derivative (51,526 cells of 8,172.4 um2 and 6,554.2 um2 of macros), as a 2:1 die with a
 # margin of four rows round the core, and frozen with the RTL. The core width is a whole
-# number of quarter-lane site groups (the M9 pitch) and its height a whole number of rows.
+# number of quarter-lane site groups and its height a whole number of rows.
 set margin [expr {4 * $row_height}]
 set core_width 239.328
 set core_height 118.260
@@ -119,7 +119,7 @@ proc place_facing {inst x y orient} {
 }
 
 # The memories draw most of the power, so each pair of lanes puts its log columns back
-# to back on the slice boundary that the pair shares, near a column of ground bumps. An
+# to back on the slice boundary that the pair shares, between two columns of bumps. An
 # even lane's column stands at the east side of its slice in R0 and an odd lane's at the
 # west side in MY. The log memory is 84 um tall and stands alone between the south and
 # north register bands, since a counter file stacked in its column would leave the
@@ -134,19 +134,40 @@ set counter_y [on_m4 [expr {$core_y0 + ($core_height - $counter_height) / 2}]]
 # Each counter file stands beside its log column on the lane's side, in the same
 # orientation, so its pins face the lane's logic too and its update loop stays short.
 # It faces the log memory's pin edge across a gap of 12 um, which holds the log's hold
-# buffer channel and leaves the log pins behind the file room to route out.
+# buffer channel and leaves the log pins behind the file room to route out. The
+# arrangement trial places it across the slice instead (COUNTER_ARRANGEMENT=across),
+# at the slice's far side, mirrored so that its pins face the lane's logic.
 set log_gap 12.0
+set arrangement beside
+if {[info exists ::env(COUNTER_ARRANGEMENT)]} {
+    set arrangement $::env(COUNTER_ARRANGEMENT)
+}
+if {$arrangement ni {beside across}} {
+    error "unknown counter arrangement $arrangement"
+}
+puts "floorplan: counter files $arrangement"
 
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     set slice_x [expr {$core_x0 + $lane * $slice_width}]
     if {$lane % 2 == 0} {
         set log_x [expr {$core_x0 + floor(($slice_x + $slice_width - $log_width - $core_x0) / $site_width) * $site_width}]
         place_facing $log_ram($lane) $log_x $log_y R0
+        if {$arrangement eq "across"} {
+            set x [expr {$core_x0 + ceil(($slice_x + $halo - $core_x0) / $site_width) * $site_width}]
+            place_facing $counter_ram($lane) $x $counter_y MY
+            continue
+        }
         set x [expr {$log_x - 2 * $halo - $log_gap - $counter_width}]
         set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width) * $site_width}]
         place_facing $counter_ram($lane) $x $counter_y R0
     } else {
         place_facing $log_ram($lane) $slice_x $log_y MY
+        if {$arrangement eq "across"} {
+            set x [expr {$slice_x + $slice_width - $halo - $counter_width}]
+            set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width) * $site_width}]
+            place_facing $counter_ram($lane) $x $counter_y R0
+            continue
+        }
         set x [expr {$slice_x + $log_width + 2 * $halo + $log_gap}]
         set x [expr {$core_x0 + ceil(($x - $core_x0) / $site_width) * $site_width}]
         place_facing $counter_ram($lane) $x $counter_y MY

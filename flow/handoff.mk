@@ -11,7 +11,7 @@ HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) \
 	$(HANDOFF_SHIFT_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_shift_%.lib)
 HANDOFF_SPEF := $(HANDOFF_DIR)/$(TOP).spef
 HANDOFF_SCENES := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%))
-HANDOFF_SDCS := $(HANDOFF_SCENES:%=$(HANDOFF_DIR)/fce_%.sdc)
+HANDOFF_SDCS := $(HANDOFF_SCENES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
 HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
 	$(HANDOFF_LIBS) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_DIR)/techsetup.tcl \
 	$(HANDOFF_DIR)/$(TOP)_scan_chains.txt $(HANDOFF_DIR)/$(TOP)_spares.csv
@@ -58,7 +58,7 @@ $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDCS): private LAYOUT_THREAD
 define handoff_session
 mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
-	HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_DIR)/fce_$(2)_$(3).sdc \
+	HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_$(2)_$(3).sdc \
 	LAYOUT_DIR=$(HANDOFF_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) $(or $(4),$(PNR_RUN)) flow/$(1).tcl \
 	> $(HANDOFF_WORK)/$(1)_$(2)_$(3).log 2>&1 || { tail -n 30 $(HANDOFF_WORK)/$(1)_$(2)_$(3).log; exit 1; }
 grep '^handoff:' $(HANDOFF_WORK)/$(1)_$(2)_$(3).log
@@ -80,7 +80,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_SESSION_INPUTS)
 # arrival at that corner as its reference pin.
 # The reference registers are chosen by OpenROAD's timer from the routed DEF, as
 # sign-off chooses them.
-$(HANDOFF_DIR)/fce_%.sdc: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_SPEF) flow/handoff_sdc.tcl flow/stage.tcl \
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_SPEF) flow/handoff_sdc.tcl flow/stage.tcl \
 		build/tech/tech.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	$(call handoff_session,handoff_sdc,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),openroad -no_init -no_splash -exit)
 
@@ -121,16 +121,17 @@ $(HANDOFF_WORK)/handoff_check.log: $(HANDOFF_FILES) $(HANDOFF_LAYOUT)/final.def 
 # Each delivered SDC is read with the delivered netlist and SPEF alone, in a fresh
 # timer, and its worst setup and hold must be sign-off's, within 1 ps. The sign-off
 # report must be of the same routed DEF.
-$(HANDOFF_WORK)/timing_%.log: $(HANDOFF_DIR)/fce_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) $(wildcard $(HANDOFF_SIGNOFF)) \
+$(HANDOFF_WORK)/timing_%.log: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) $(wildcard $(HANDOFF_SIGNOFF)) \
 		$(HANDOFF_LAYOUT)/final.def flow/handoff_timing.tcl build/tech/tech.tcl
 	$(call handoff_verdict,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(TOP) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
 		HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) \
 		HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def sta -no_init -exit flow/handoff_timing.tcl)
 
-# The block may also be clocked at 1.111 ns, as releases 1.0 to 1.2 were. Each
-# delivered functional SDC is timed with its core clock slowed to that period and
-# must meet setup and hold.
-$(HANDOFF_WORK)/slow_clock_%.log: $(HANDOFF_DIR)/fce_func_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) \
+# The derivative is signed off at 1.0 ns, but a chip that serves HBM3 at 6.4 Gb/s
+# may clock it at 1.111 ns, the base block's first grade. Each delivered
+# functional SDC is timed with its core clock slowed to that period and must meet
+# setup and hold, since the port delays stay where they are.
+$(HANDOFF_WORK)/slow_clock_%.log: $(HANDOFF_DIR)/$(TOP)_func_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) \
 		flow/handoff_slow_clock.tcl build/tech/tech.tcl
 	$(call handoff_verdict,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(TOP) HANDOFF_CORNER=$* \
 		HANDOFF_PERIOD=$(HANDOFF_SLOW_PERIOD) HANDOFF_WORK=$(HANDOFF_WORK) sta -no_init -exit flow/handoff_slow_clock.tcl)

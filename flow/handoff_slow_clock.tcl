@@ -13,17 +13,17 @@ read_verilog $handoff_dir/$top.v
 link_design $top
 read_spef $handoff_dir/$top.spef
 
-set in [open $handoff_dir/fce_func_$corner.sdc]
+set in [open $handoff_dir/${top}_func_$corner.sdc]
 set constraints [read $in]
 close $in
 set clock_lines [regexp -all -line {^create_clock -name clk -period [0-9.]+ } $constraints]
 if {$clock_lines != 1} {
-    puts "handoff_slow_clock: FAIL fce_func_$corner.sdc has $clock_lines core clocks, not one"
+    puts "handoff_slow_clock: FAIL ${top}_func_$corner.sdc has $clock_lines core clocks, not one"
     exit 1
 }
 # The crossings keep their bound of 1.0 ns, which is tighter than one slowed period.
 regsub -line {^(create_clock -name clk -period )[0-9.]+ } $constraints "\\1$period " constraints
-set slowed [file join $::env(HANDOFF_WORK) fce_func_${corner}_$period.sdc]
+set slowed [file join $::env(HANDOFF_WORK) ${top}_func_${corner}_$period.sdc]
 set out [open $slowed w]
 puts -nonewline $out $constraints
 close $out

@@ -4,7 +4,7 @@ set handoff_dir $::env(HANDOFF_DIR)
 set top $::env(HANDOFF_TOP)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
-set sdc_file $handoff_dir/fce_${mode}_$corner.sdc
+set sdc_file $handoff_dir/${top}_${mode}_$corner.sdc
 set report_file $::env(HANDOFF_SIGNOFF)
 set tolerance 1.0
 

@@ -35,8 +35,8 @@ foreach inst $log_rams {
 
 # M9 carries the current down from the bumps and across the macros, whose own straps end at
 # their halo. Straps under 0.5 um wide need only 0.04 um of space in the technology LEF, so
-# M9 is filled with 0.42 um straps on a 0.542 um step, the nets alternating, eight to a
-# quarter slice. The grid generator drops a strap that stands 0.06 um from its neighbour
+# M9 is filled with 0.42 um straps, the nets alternating, eight to each twelfth of a slice
+# (a step of 0.623 um). The grid generator drops a strap that stands 0.06 um from its neighbour
 # and keeps one at 0.12 um. Pairs of log columns meet on a slice boundary, which falls in a gap
 # between two straps, and even the 8.4 um register file is crossed by six straps of each net.
 set m9_pitch [expr {$slice_width / 12}]
@@ -58,7 +58,7 @@ define_pdn_grid -name core_grid -voltage_domains Core -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 
-# Only the first VDD strap and the third VSS strap of each quarter slice take the rail
+# Only the first VDD strap and the third VSS strap of each twelfth of a slice take the rail
 # stacks, as many as the grid had before, so the stacks block no more tracks on M3 to M7.
 set rail_straps [dict create VDD 0 VSS 5]
 dict for {net index} $rail_straps {

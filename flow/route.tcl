@@ -26,6 +26,11 @@ estimate_parasitics -global_routing
 read_constraints
 report_stage 6_groute_before
 
+# The counter update loop is the path that the counter files' place decides.
+set counter_paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -to [get_cells *u_counters.*]]
+puts [format "route: counter update slack %.1f ps at SS on the first global routes" \
+    [get_property [lindex $counter_paths 0] slack]]
+
 # repair on global routes
 set setup_margin 10
 set hold_margin 0
@@ -50,6 +55,13 @@ if {[check_antennas] > 0} {
 estimate_parasitics -global_routing
 read_constraints
 report_stage 6_groute
+write_def $layout_dir/6_groute.def
+
+# a floorplan trial ends on the global routes
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+    write_db $layout_dir/6_groute.odb
+    exit
+}
 
 # detailed route
 set violations $layout_dir/6_route_drc.rpt
