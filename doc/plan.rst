@@ -1152,8 +1152,12 @@ lane's side, facing the log pins across a 12 um gap that holds the log's hold
 buffer channel. The trial on a provisional outline gave, beside against across
 the slice: counter loop setup +224.0 and +103.9 ps, worst static drop with the
 bumps 25 um off the seams 2.77% and 2.86%, first-route overflow 15,673 and
-13,043, both routed clean; beside was chosen. Pins keep the base block's edges
-and order.
+13,043, both routed clean; beside was chosen. Repeated on the frozen outline and
+RTL through global routing, it gave the counter loop +166.6 against +68.5 ps at
+SS, first-route overflow 16,154 against 18,920 tracks, and a worst drop over four
+bump offsets (global activity 0.1) of 2.56% against 3.03%, so the choice stands
+on all three figures (run record *Laager-FCE-W release W1.0*). Pins keep the base
+block's edges and order.
 
 Power and IR. M8 and M9 grid with every macro crossed by both rails; bump feed
 points on a 50 um pitch for each rail over the new outline, generated from the
