@@ -14,6 +14,16 @@ seen at the ports and through the registers is specified in the interface
 specification (Laager-FCE interface). This document gives what the chip needs to
 place, clock, time, power and test the block.
 
+Laager-FCE-W, ``fce_wide_top``, is a derivative hard block. It keeps every
+function of release 2.2 and widens the fail-log record from 64 to 128 bits, with
+a time stamp, the failing-bit counts of both codewords and the link parity fail
+bits. It has the ports, clocks, modes, port budgets and pin order of ``fce_top``
+on a larger outline. The sections up to Release 2.2 describe ``fce_top``, and the
+section Laager-FCE-W gives what differs for the derivative. Releases of
+``fce_top`` are built from their own commits (release 2.2 is commit 8d1493f), and
+the make targets named in its sections run there, since the mainline builds the
+derivative.
+
 Figures that depend on the layout stand in tables that name the run they come
 from.
 
@@ -612,3 +622,427 @@ The antenna ratios of the reconnected gate inputs were not judged, because the
 kit carries no antenna rules. The chip's antenna check must cover the block's new
 wiring.
 
+
+Laager-FCE-W
+------------
+
+``fce_wide_top`` holds one ``fce_top`` with ``LOG_BITS`` = 128, named ``u_top``, so
+the registers and memories of the RTL are found under ``u_top`` in the netlist and
+the chain list (for example ``u_top.g_lane[0].u_log.u_ram.g_wide.u_macro``). Its
+ports, their widths and their functions are those of ``fce_top``, and the wider
+log is seen only through the register port (Laager-FCE interface, Fail log and
+Time stamps). The derivative is not yet released. Its figures are those of its first full pass, the layout of commit
+8c2a8f2, whose sign-off ended SIGNOFF PASS, or of the layout of commit d2fc51a,
+which has the same outline, pins and figures.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 241.488 x 120.420 um (2.005:1) with its long edges north and south.
+The core is 239.328 x 118.260 um, 1.080 um (four rows) inside the die on every
+side, and holds 438 rows of 4,432 sites. The four lane slices are 59.832 um wide,
+lane 0 at the west. The outline was sized at 52.03% starting utilization from
+8,172.4 um2 of synthesized cells and 6,554.2 um2 of macros. It is frozen with
+the RTL and held by a sign-off goal on the die area (29,080 um2). Signals are routed on M1 to M7 and the grid lies on M8 and M9. The block
+is meant to abut the PHY to its south and the pattern generator to its north
+without rotation, as ``fce_top`` is.
+
+The pins keep the edges, order, layers and spreading rule of ``fce_top`` (see
+Pins) on the derivative's own edges. ``make frame-check`` compares the final
+DEF's DIEAREA line and PINS section with the digest recorded from the first full
+pass, and the GDS is not written when they differ.
+
+.. list-table:: Pins, layout of commit d2fc51a (DIEAREA and PINS equal to the first full pass's)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers used
+     - Span (um)
+   * - South
+     - 1,285
+     - M3, M5
+     - x = 2.097 to 239.409. Lane 0 to 60.813, lane 1 60.993 to 119.637, lane 2
+       121.833 to 180.477, lane 3 from 180.657. ``clk`` at x = 120.732 on M5.
+   * - North
+     - 1,152
+     - M3, M5
+     - x = 2.097 to 239.388
+   * - East
+     - 118
+     - M4
+     - y = 2.508 to 117.948
+   * - West
+     - 34
+     - M4
+     - y = 3.708 to 116.700
+
+Port budgets and timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's constraints give every port the budget in the table under Port
+budgets, in both modes, with the same reference to the mean clock arrival, the
+same uncertainties, 5% OCV, driving cell and load. They differ from those of
+``fce_top`` only in the memory that takes the 10% derate (``fakeram_256x128`` in
+place of ``fakeram_256x64``) and in the ``u_top`` prefix of the crossing
+exceptions. The chip's paths to and from the block keep the budgets that they
+have with ``fce_top``.
+
+.. list-table:: Worst slack in ps, first full pass (layout of commit 8c2a8f2)
+   :header-rows: 1
+
+   * - Check
+     - Sign-off
+     - Flow, SS
+     - Flow, TT
+     - Flow, FF
+   * - Setup, functional mode, 1.0 ns
+     - +77.2 at SS
+     - +67.8
+     - +214.1
+     - +258.0
+   * - Hold, both modes
+     - +6.5, worst of SS and FF
+     - +28.6
+     - +16.3
+     - +8.9
+   * - Setup, shift mode
+     - not recorded
+     - +4,583.2
+     - +4,618.9
+     - +4,640.2
+
+The flow's columns are its own timing with the router's extraction, read from
+the final timing report of the layout of commit d2fc51a. Its SS and FF figures
+are those recorded for the first pass.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk``, ``reg_clk``, the two modes and both resets behave as in ``fce_top`` (see
+Clocks and Resets). The ``clk`` figures below count 12,980 flip-flops, 91 spare
+flip-flops among them, and the 12 memory clock pins. ``make clock-report`` gives
+them as for ``fce_top``.
+
+.. list-table:: Insertion delay and skew of ``clk`` in ps, first full pass (layout of commit 8c2a8f2)
+   :header-rows: 1
+
+   * - Corner
+     - Earliest sink
+     - Mean
+     - Latest sink
+     - Skew
+   * - SS
+     - 210.2
+     - 236.6
+     - 254.6
+     - 44.4
+   * - TT
+     - not recorded
+     - not recorded
+     - 187.9
+     - 31.1
+   * - FF
+     - not recorded
+     - not recorded
+     - 153.2
+     - 27.4
+
+Memories
+~~~~~~~~
+
+Each lane has one log memory and one counter register file. Each log memory
+stands alone in a column between the south and north register bands, and the
+columns of lanes 0 and 1, and of lanes 2 and 3, stand back to back on the slice
+boundary that the pair shares. Each counter file stands beside its lane's log
+column, on the side of the lane's logic, and faces the log memory's pin edge
+across a 12 um gap between the two halos. Both memories of lanes 0 and 2 are in
+R0 and those of lanes 1 and 3 in MY, so that their pins face the lane's logic.
+
+.. list-table:: Memories, places from the layout of commit d2fc51a
+   :header-rows: 1
+
+   * - Memory
+     - Cell, size
+     - Lower left corner (um), lanes 0 to 3
+     - Clock pins
+     - Power in the analysis
+   * - Log memory, ``u_top.g_lane[n].u_log.u_ram.g_wide.u_macro``
+     - ``fakeram_256x128``, single port, 16.720 x 84.000 um
+     - x = 44.172, 60.912, 163.836 and 180.576, y = 18.192
+     - ``clk``
+     - own Liberty power (about 2.9 mW on the workload) plus 2.2 mW
+   * - Counter file, ``u_top.g_lane[n].u_counters.u_ram.u_macro``
+     - ``fakeregfile_64x64``, 1R1W, 8.360 x 28.000 um
+     - x = 21.762, 91.638, 141.426 and 211.302, y = 46.176
+     - ``rclk``, ``wclk``
+     - own Liberty power (about 5.5 mW on the workload) plus 0.1 mW
+
+Every memory clock pin is on the free-running ``clk``, none behind a lane's
+clock gate. The memory pins are among the earliest sinks of the tree, as in
+``fce_top``, which gives most of the 50 ps hold time that their views ask for.
+After the clock tree stage of the layout of commit d2fc51a they were 15 to 27 ps
+ahead of the mean at SS.
+
+The memories have no reset. A core reset empties every log, and each lane then
+writes its 64 counter entries to 0, one a cycle, before it is ready. Records
+written before the reset stay in the log memory but cannot be read, since a read
+of an empty log returns 0. A register-port reset touches neither memory.
+
+The power analysis adds 2.2 mW to each log memory's own Liberty power, so that
+it draws at least 5 mW. That is the specification's 3 mW for the 64-bit log
+memory, scaled up because the 128-bit memory has twice the bit lines, sense
+amplifiers and write drivers. The counter file keeps the 0.1 mW of ``fce_top``
+and draws at least the 5 mW assumed for it.
+These powers are estimates, because the kit gives both memories a typical-only
+Liberty view and no layout. For the same reason paths through the memories are
+timed with a 10% derate, and both memories are empty cells in the GDS, so the
+chip's DRC and LVS must treat them as black boxes.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is built as in ``fce_top`` (see Power), with its M9 pitch taken from
+the wider slices. M9 is filled with straps 0.42 um wide that run north to south
+over the whole core height, VDD and VSS alternating, eight to every 4.986 um (a
+twelfth of a lane slice). Every strap is a supply pin of the abstract. One strap
+of each net in every 4.986 um carries the via stacks down to the rails, and the
+others join the grid through M8. A counter file is crossed by six M9 straps of
+each net, a log memory by 13 or 14.
+
+.. list-table:: M9 straps, layout of commit d2fc51a
+   :header-rows: 1
+
+   * - Straps
+     - Count
+     - Centres (um)
+     - Extent (um)
+   * - All, each a supply pin
+     - 192 of each net
+     - Nets alternating from VDD at x = 1.392 to VSS at x = 240.096, on steps of
+       0.623 and 0.624
+     - y = 1.080 to 119.340
+   * - With the rail stacks, VDD
+     - 48
+     - x = 1.392 + 4.986k (k = 0 to 47)
+     - as above
+   * - With the rail stacks, VSS
+     - 48
+     - x = 4.508 + 4.986k (k = 0 to 47)
+     - as above
+
+The drop is judged with the bump map assumed for ``fce_top``, in block
+coordinates VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um, each
+bump a 16 um pad that feeds every M9 strap of its net under it at its centre and
+8 um to either side along the strap. Over this outline that gives ten VDD bumps
+(x = 25 to 225 um, y = 25 and 75 um) and eight VSS bumps (x = 50 to 200 um,
+y = 50 and 100 um). The seam of lanes 0 and 1 at x = 60.9 um lies 10.9 um east of
+a VSS column and 14.1 um west of a VDD column. The seam of lanes 2 and 3 at
+x = 180.6 um lies 5.6 um east of a VDD column and 19.4 um west of a VSS column, so
+at this offset the second pair is nearer a VDD column than a VSS column.
+
+.. list-table:: Power and static IR drop at TT, first full pass (layout of commit 8c2a8f2)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power on the workload at 1.0 GHz
+     - 63.69 mW, the memories counted as under Memories (budget 66.0 mW)
+   * - Worst static drop
+     - 2.08% of the supply (14.6 mV of 0.7 V) on the worse of the two rails
+       (limit 3% per rail)
+   * - Bump offset
+     - The assumed map above, not moved
+
+The record of that run keeps the worse rail's figure only, not each rail's drop
+or the place of the worst one. The chip's path from its bumps to the block's M9
+straps must fit in 3% less the block's figure, 0.92% (6.4 mV) at this offset.
+
+No other offset was analysed on this outline. In the arrangement trial on a
+provisional outline (core 240.192 x 119.070 um) and earlier RTL, the chosen
+arrangement read 2.77% with the bumps 25 um off the seams (run record
+*Laager-FCE-W, first synthesis and first full pass*). An instance that sees the
+bumps at another offset may therefore leave the chip much less than 0.92%.
+
+Registers
+~~~~~~~~~
+
+The register port, its handshake and every register of ``fce_top`` are
+unchanged. The derivative adds the registers below and sets bit 4 of ``CONFIG``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0005
+     - ``CONFIG``
+     - RO
+     -
+     - [4] 1 for 128-bit records (0 in ``fce_top``); [3:0] ``LANES`` as before
+   * - 0x0009
+     - ``TIME``
+     - RW
+     - 0
+     - [31:0] core cycle count, shared by all lanes
+   * - 0x3005 + 256 l
+     - ``LOG_RECORD_STAMP``
+     - R
+     -
+     - Bits 95:64 of the oldest record, the time stamp
+   * - 0x3006 + 256 l
+     - ``LOG_RECORD_COUNT``
+     - R
+     -
+     - Bits 127:96 of the oldest record: [7:0] failing bits of codeword 0, [15:8]
+       of codeword 1, [31:16] link parity fail bits
+
+In ``fce_top`` 0x0009 and 0x3005 and 0x3006 + 256 l are unmapped, so a read
+returns 0 and sets ``ERROR[2]``. Software tells the two blocks apart by
+``CONFIG[4]``.
+
+A record has four words, ``LOG_RECORD_LO`` (0x3002 + 256 l), ``LOG_RECORD_HI``
+(0x3003 + 256 l), ``LOG_RECORD_STAMP`` and ``LOG_RECORD_COUNT``, each read in an
+access of its own. ``LOG_POP`` stays at 0x3004 + 256 l and is the only way to
+remove a record, and no read removes one. Every word read returns that word of the record that is oldest
+when the access starts, so the four words belong to one record only if no
+``LOG_POP`` falls between them. A ``LOG_POP`` between two word reads moves the
+later reads to the next record, or to 0 if the log is then empty. Software reads
+``LOG_STATUS``, then the four words, and then writes ``LOG_POP`` with the slot that
+``LOG_STATUS`` gave. A read or a pop repeated after a lost acknowledge has no
+further effect. Each record so takes six accesses, at least 30 ``reg_clk``
+cycles (240 ns), against four in ``fce_top``.
+
+``TIME`` counts core edges. The core reset sets it to 0, the register-port reset
+leaves it counting, a write loads it at the core edge at which its acknowledge
+is set, and a read returns the value that it took two core edges before the read
+takes effect. A ``TIME`` write is not repeatable, like the ``STOP_STATUS`` and
+``ERROR`` clears (Design review, case WL-3). When a register-port reset cuts the
+acknowledge of a ``TIME`` write, the core may already have loaded the value, and
+a second write would load it again some 56 or more core cycles later, so records
+that far apart would carry equal stamps. After such a reset software reads
+``TIME`` back, and writes it again only when the value read shows that the first
+write was not taken.
+
+Time stamps at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record's stamp is the value that ``TIME`` held in the core cycle in which its
+burst entered the block, that is the cycle in which ``rd_valid[n]`` and the burst
+were on the pins before the edge that captured them. One count serves all lanes,
+so bursts that enter together on several lanes carry equal stamps. A testbench
+that counts ``clk`` cycles can predict every stamp. ``TIME`` is 0 in the first
+cycle after a core reset ends, and no lane is ready until its counter clear is
+over, so the first burst after a core reset is stamped 64 or more. A ``TIME``
+write splits the bursts at one core edge for all lanes (Laager-FCE interface,
+Time stamps).
+
+The stamp counts from the block's pins. Any latency ahead of them, such as the
+PHY's read path, is not in it and must be taken off by software that relates
+stamps to the commands of the device under test.
+
+The record of a failing burst is appended at edges 5 to 6 after the burst is
+accepted, one edge later than in ``fce_top``. The ``fail_*`` outputs, the counters
+and ``fail_stop`` keep the timing of ``fce_top``.
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+Scan works as in ``fce_top`` (see Scan), with 16 chains of 816 or 817 flip-flops.
+Chain 15, at the east edge, ends with the 90 ``reg_clk`` flip-flops, two of them
+spares, behind the lockup latch ``scan_lockup``. The scan shift simulation passed
+through every chain on the first full pass.
+
+.. list-table:: Scan chains, layout of commit d2fc51a (the chain list after the clock tree)
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops
+     - Output against input
+   * - 0 to 13
+     - 817 each
+     - inverted
+   * - 14
+     - 816
+     - true
+   * - 15
+     - 816: 726 on ``clk``, the lockup latch, 90 on ``reg_clk``
+     - true
+
+The block carries 93 groups of the 13 spare cells of ``fce_top`` (see Spare
+cells), 1,209 cells or 1.49% of the cell area, and every standard cell lies
+within 20 um of a group's centre. Of the 93 spare flip-flops, 70 are on ``clk``,
+21 on a lane's gated clock and 2 on ``reg_clk``. A spare flip-flop on a lane's
+gated clock gets no clock while its lane is disabled. A change that must write
+such a flip-flop while the lane is disabled moves its clock pin to a ``clk`` net
+in the same change.
+``fce_wide_top_spares.csv`` lists the spares with the columns of the list of
+``fce_top``.
+
+A metal-only change uses the spares as the section Spare cells gives for
+``fce_top``. It edits M2 and above and the vias from V1 up and keeps the outline,
+the pins and every cell in its place, and the chip needs the block's new GDS,
+netlist, SPEF, timing models, SDC and chain list and its own masks of the same
+layers. Every scan pattern must be generated again on the changed netlist. The
+mainline holds no metal-only stage or mask check. Those of release 2.2 are at
+commit 8d1493f and have not been run on the derivative.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` builds the views of the derivative into ``build/handoff`` and
+checks them as for ``fce_top`` (see Views). Its timing comparison takes the
+sign-off report of the same layout (``HANDOFF_SIGNOFF``, by default
+``build/signoff/fce_wide/report.json``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Difference from the view of ``fce_top``
+   * - ``fce_wide_top.gds``, ``fce_wide_top.lef``
+     - Top cell and macro ``fce_wide_top``. The empty memory cells are
+       ``fakeram_256x128`` and ``fakeregfile_64x64``.
+   * - ``fce_wide_top.v``
+     - The log memory's behavioural model is ``model/fakeram_256x128.v``
+   * - ``fce_wide_top.spef``
+     - none
+   * - ``fce_wide_top_SS.lib``, ``fce_wide_top_TT.lib``, ``fce_wide_top_FF.lib``,
+       ``fce_wide_top_shift_SS.lib``, ``fce_wide_top_shift_FF.lib``
+     - Library and cell ``fce_wide_top``
+   * - ``fce_wide_top_MODE_CORNER.sdc``, six files for ``func`` and ``shift`` at
+       SS, TT and FF
+     - Named after the block (``fce_wide_top_func_SS.sdc`` in place of
+       ``fce_func_SS.sdc``)
+   * - ``techsetup.tcl``
+     - Sets up ``fakeram_256x128`` as well
+   * - ``fce_wide_top_scan_chains.txt``, ``fce_wide_top_spares.csv``
+     - The RTL's registers are named under ``u_top``
+   * - ``MANIFEST``
+     - none
+
+Open items
+~~~~~~~~~~
+
+- ``make handoff`` has not been run on the derivative, so no view above has yet
+  been built, read back or timed against sign-off, and the 1.111 ns check of the
+  functional SDCs has not run.
+- The figures are those of the first full pass, not of a release run. The
+  project's lane hold run failed to compile in that pass and passed alone after
+  its fix, and the whole script was not run again.
+- The chip's own bump map was not analysed, and no bump offset other than the
+  assumed one was analysed on this outline, so the drop at the worst offset that
+  review case WL-1 asks for is not known. The drop must be checked again with the
+  chip's map.
+- The memory powers and every figure that rests on them (power and IR drop) are
+  estimates, since the memories have typical-only views and no layout.
+- Each rail's drop and the place of the worst drop are not in the record of the
+  first pass.
+- The ``reg_clk`` insertion and skew, and the hold between the two clocks in
+  shift, were not reported for the derivative. The chip's bound on the phase of
+  the two shift clocks (9 ps for ``fce_top``) is therefore not measured for it.
+- Sign-off's DRC deck ran on 65 of the die's 325 windows.
