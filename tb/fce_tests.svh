@@ -297,6 +297,24 @@
     end
     check_counters(0, 61);
 
+    // The other three counters of every lane count past 32768, so that each
+    // lane's four adders carry into every bit. Saturating them as well would
+    // take twice the cycles.
+    phase("every counter past half range");
+    for (int round = 1; round < 4; round++) begin
+      for (int l = 0; l < L; l++) begin
+        saturating[l].delete();
+        for (int i = 0; i < 16; i++)
+          saturating[l].push_back(stimulus.make_classes(3'((l + round) % 4 + 1), 3'((l + round) % 4 + 1), '0, entry_tag(63)));
+      end
+      for (int i = 0; i < 16384; i++)
+        for (int l = 0; l < L; l++)
+          directed[l].push_back(saturating[l][i % 16]);
+    end
+    wait_quiet();
+    for (int l = 0; l < L; l++)
+      check_counters(l, 63);
+
     phase("counter read against updates");
     traffic(4'b0010, failing_mix(1'b0));
     set_entries(1, 0, 8);
@@ -315,6 +333,23 @@
       check_counters(1, e);
     read_check(log_address(1, LOG_STATUS));
     read_check(log_address(1, LOG_DROPPED));
+
+    // A single cycle without an update, well inside the 64 cycles after the
+    // read reaches the lane, must give the value and not the retry flag.
+    phase("one free counter cycle");
+    for (int l = 0; l < L; l++)
+      for (int offset = 0; offset < 4; offset++) begin
+        for (int i = 0; i < 40 + offset; i++)
+          push_failing(l, 5);
+        push_idle(l, 1);
+        for (int i = 0; i < 120; i++)
+          push_failing(l, 5);
+        reg_transfer(1'b0, counter_address(l, 62, offset), 0, rdata);
+        if (rdata != model.read_register(counter_address(l, 62, offset)))
+          fail($sformatf("lane %0d counter read with one free cycle returned %h, expected %h (offset %0d)",
+                         l, rdata, model.read_register(counter_address(l, 62, offset)), offset));
+        wait_quiet();
+      end
   endtask
 
   // fail log
@@ -418,6 +453,27 @@
 
   // matrix programming
 
+  // Under the all-zero matrix every failing codeword is undetected. Under the
+  // all-one matrix a single error is correctable and a codeword of even weight
+  // undetected. A single error in each column reaches every matrix bit of
+  // both syndrome trees.
+  task automatic uniform_matrix_bursts();
+    set_lanes('1);
+    for (int l = 0; l < L; l++) begin
+      for (int j = 0; j < COLUMNS; j++)
+        directed[l].push_back(stimulus.make(stimulus.single(j), stimulus.single((j + 45 * l + 1) % COLUMNS), '0, random_tag(l)));
+      directed[l].push_back(stimulus.make('1, '1, '0, random_tag(l)));
+      directed[l].push_back(stimulus.make(stimulus.random_weight(3), '1, '0, random_tag(l)));
+      directed[l].push_back(stimulus.make('1, stimulus.random_weight(2), stimulus.random_link_flips(), random_tag(l)));
+    end
+    wait_quiet();
+    set_lanes('0);
+    wait_quiet();
+    for (int l = 0; l < L; l++)
+      drain_log(l, 4);
+    write_reg(ADDR_CLEAR, 32'h0000_0f00);
+  endtask
+
   task automatic test_matrix(fce_matrix image);
     fce_matrix other;
     burst_t burst;
@@ -478,6 +534,8 @@
       for (int l = 0; l < L; l++)
         for (int k = 0; k < MATRIX_WORDS; k++)
           read_check(matrix_address(l, k));
+      if (pass < 2)
+        uniform_matrix_bursts();
     end
 
     phase("second matrix");
@@ -870,6 +928,51 @@
         set_lanes('0);
         core_wait(12);
       end
+
+    // The same for a counter read, which fails on other entries hold in its
+    // lane. Its entries lie outside the lane's earlier traffic, and only the
+    // next read's entry gets two correctable codewords, so the cut read's data
+    // differ from it.
+    phase("cut counter read against the next read");
+    for (int l = 0; l < L; l++) begin
+      int cut_entry;
+      int next_entry;
+      cut_entry = (16 * l + 20) % ENTRIES;
+      next_entry = cut_entry + 1;
+      set_entries(l, cut_entry + 4, 4);
+      set_lanes(L'(1 << l));
+      push_classes(l, CLASS_CORRECTABLE, CLASS_CLEAN, '0, entry_tag(next_entry));
+      push_classes(l, CLASS_DETECTED, CLASS_CORRECTABLE, '0, entry_tag(next_entry));
+      wait_quiet();
+      if (model.read_register(counter_address(l, cut_entry, 0)) == model.read_register(counter_address(l, next_entry, 0)))
+        fail("bench: both counters of the cut read test hold the same value");
+      for (int delay = 18; delay < 34; delay++) begin
+        traffic_on[l] = 1'b1;
+        lane_mix[l] = failing_mix(1'b0);
+        core_wait(10);
+        host_raise(1'b0, counter_address(l, cut_entry, 0), 0);
+        host_wait(2);
+        if (reg_ack === 1'b1)
+          fail("counter read did not wait for a cycle without an update");
+        reg_reset_pulse(2);
+        host_raise(1'b0, counter_address(l, next_entry, 0), 0);
+        repeat (delay) @(negedge clk);
+        traffic_on[l] = 1'b0;
+        host_wait_ack(ACCESS_LIMIT, seen);
+        if (!seen) begin
+          fail("counter read after a cut read got no acknowledge");
+          finish_bench();
+        end
+        rdata = reg_rdata;
+        host_drop();
+        word = model.read_register(counter_address(l, next_entry, 0));
+        if (rdata != word)
+          fail($sformatf("lane %0d counter read %h after a cut read, expected %h (delay %0d)", l, rdata, word, delay));
+      end
+      set_lanes('0);
+      wait_quiet();
+      set_entries(l, 16 * l, 16);
+    end
     read_check(ADDR_ERROR);
     if (WIDE)
       time_write_cut(image);
