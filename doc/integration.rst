@@ -631,9 +631,11 @@ the registers and memories of the RTL are found under ``u_top`` in the netlist a
 the chain list (for example ``u_top.g_lane[0].u_log.u_ram.g_wide.u_macro``). Its
 ports, their widths and their functions are those of ``fce_top``, and the wider
 log is seen only through the register port (Laager-FCE interface, Fail log and
-Time stamps). The derivative is not yet released. Its figures are those of its first full pass, the layout of commit
-8c2a8f2, whose sign-off ended SIGNOFF PASS, or of the layout of commit d2fc51a,
-which has the same outline, pins and figures.
+Time stamps). The derivative is released as W1.0, commit c50d8f9. Its figures
+are those of the release run, ``make signoff`` in a clean clone of that commit,
+which ended SIGNOFF PASS with every project check passing. The layouts of commits
+d2fc51a and 7ce5e6d, named in some tables below, have the same final DEF (sha256
+7711fbe0...) as the release run.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -688,33 +690,29 @@ place of ``fakeram_256x64``) and in the ``u_top`` prefix of the crossing
 exceptions. The chip's paths to and from the block keep the budgets that they
 have with ``fce_top``.
 
-.. list-table:: Worst slack in ps, first full pass (layout of commit 8c2a8f2)
+.. list-table:: Worst slack in ps at sign-off, release run of W1.0 (commit c50d8f9)
    :header-rows: 1
 
    * - Check
-     - Sign-off
-     - Flow, SS
-     - Flow, TT
-     - Flow, FF
+     - SS
+     - TT
+     - FF
    * - Setup, functional mode, 1.0 ns
-     - +77.2 at SS
-     - +67.8
-     - +214.1
-     - +258.0
+     - +77.2
+     - +222.5
+     - +257.0
    * - Hold, both modes
-     - +6.5, worst of SS and FF
-     - +28.6
-     - +16.3
-     - +8.9
-   * - Setup, shift mode
-     - not recorded
-     - +4,583.2
-     - +4,618.9
-     - +4,640.2
+     - +26.6
+     - +13.9
+     - +6.5
+   * - Setup, shift mode, 10 ns
+     - +4,585.7
+     - +4,621.7
+     - +4,643.1
 
-The flow's columns are its own timing with the router's extraction, read from
-the final timing report of the layout of commit d2fc51a. Its SS and FF figures
-are those recorded for the first pass.
+The delivered SDCs, read with the delivered netlist and SPEF alone, give each of
+these within 1 ps, and each functional SDC with its core clock slowed to 1.111
+ns also meets setup and hold.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -724,7 +722,14 @@ Clocks and Resets). The ``clk`` figures below count 12,980 flip-flops, 91 spare
 flip-flops among them, and the 12 memory clock pins. ``make clock-report`` gives
 them as for ``fce_top``.
 
-.. list-table:: Insertion delay and skew of ``clk`` in ps, first full pass (layout of commit 8c2a8f2)
+The ``reg_clk`` tree (90 flip-flops) has a mean arrival 13.8 ps later than that
+of ``clk`` at SS, 9.3 ps at TT and 5.1 ps at FF, with a skew of 5.0 to 5.7 ps. The
+worst hold between the two clocks in shift is +10.5 ps at FF at sign-off
+(``u_top.u_regs.read_data[4]`` to ``u_top.u_regport.reg_rdata[4]``), and every
+path the other way has more. The chip must therefore deliver the two shift clocks
+to the pins within 10 ps of each other, less its own uncertainty.
+
+.. list-table:: Insertion delay and skew of ``clk`` in ps, release run of W1.0 (commit c50d8f9)
    :header-rows: 1
 
    * - Corner
@@ -738,13 +743,13 @@ them as for ``fce_top``.
      - 254.6
      - 44.4
    * - TT
-     - not recorded
-     - not recorded
+     - 156.8
+     - 175.8
      - 187.9
      - 31.1
    * - FF
-     - not recorded
-     - not recorded
+     - 125.8
+     - 142.1
      - 153.2
      - 27.4
 
@@ -841,28 +846,37 @@ a VSS column and 14.1 um west of a VDD column. The seam of lanes 2 and 3 at
 x = 180.6 um lies 5.6 um east of a VDD column and 19.4 um west of a VSS column, so
 at this offset the second pair is nearer a VDD column than a VSS column.
 
-.. list-table:: Power and static IR drop at TT, first full pass (layout of commit 8c2a8f2)
+.. list-table:: Power and static IR drop at TT, release run of W1.0 (commit c50d8f9)
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Power on the workload at 1.0 GHz
-     - 63.69 mW, the memories counted as under Memories (budget 66.0 mW)
-   * - Worst static drop
-     - 2.08% of the supply (14.6 mV of 0.7 V) on the worse of the two rails
-       (limit 3% per rail)
-   * - Bump offset
-     - The assumed map above, not moved
+     - VDD
+     - VSS
+   * - Sign-off, bumps at the recorded sites
+     - 1.74% (12.2 mV), at lane 2's counter file
+     - 2.08% (14.5 mV), at lane 0's counter file
+   * - Grid analysis, bumps at the recorded sites
+     - 1.82%
+     - 2.28%
+   * - Grid analysis, bumps 12.5 um east
+     - 1.78%
+     - 1.78%
+   * - Grid analysis, bumps 25 um east
+     - 2.07%
+     - 1.87%
+   * - Grid analysis, bumps 37.5 um east
+     - 1.69%
+     - 1.88%
 
-The record of that run keeps the worse rail's figure only, not each rail's drop
-or the place of the worst one. The chip's path from its bumps to the block's M9
-straps must fit in 3% less the block's figure, 0.92% (6.4 mV) at this offset.
-
-No other offset was analysed on this outline. In the arrangement trial on a
-provisional outline (core 240.192 x 119.070 um) and earlier RTL, the chosen
-arrangement read 2.77% with the bumps 25 um off the seams (run record
-*Laager-FCE-W, first synthesis and first full pass*). An instance that sees the
-bumps at another offset may therefore leave the chip much less than 0.92%.
+Sign-off drew 63.69 mW on the workload at 1.0 GHz, the memories counted as under
+Memories (budget 66.0 mW). The grid analysis is the project's own
+(``make ir-map IR_STAGE=final``) on the same layout with the workload's activity
+from the final netlist, on the resistances that sign-off applies. It reads the
+drop at the recorded sites a little higher than sign-off does. The worst offset
+is 25 um east for VDD (2.07%) and the recorded sites for VSS (2.28%), so the
+chip's path from its bumps to the block's M9 straps must fit in 0.72% of the
+supply (5.0 mV) on the ground rail, and in 0.93% on the supply rail, at any
+offset of this bump pitch.
 
 Registers
 ~~~~~~~~~
@@ -1028,21 +1042,9 @@ sign-off report of the same layout (``HANDOFF_SIGNOFF``, by default
 Open items
 ~~~~~~~~~~
 
-- ``make handoff`` has not been run on the derivative, so no view above has yet
-  been built, read back or timed against sign-off, and the 1.111 ns check of the
-  functional SDCs has not run.
-- The figures are those of the first full pass, not of a release run. The
-  project's lane hold run failed to compile in that pass and passed alone after
-  its fix, and the whole script was not run again.
-- The chip's own bump map was not analysed, and no bump offset other than the
-  assumed one was analysed on this outline, so the drop at the worst offset that
-  review case WL-1 asks for is not known. The drop must be checked again with the
-  chip's map.
+- The chip's own bump map was not analysed. The drop at other offsets of the
+  assumed 50 um pitch is the project's grid analysis, not sign-off's.
 - The memory powers and every figure that rests on them (power and IR drop) are
   estimates, since the memories have typical-only views and no layout.
-- Each rail's drop and the place of the worst drop are not in the record of the
-  first pass.
-- The ``reg_clk`` insertion and skew, and the hold between the two clocks in
-  shift, were not reported for the derivative. The chip's bound on the phase of
-  the two shift clocks (9 ps for ``fce_top``) is therefore not measured for it.
-- Sign-off's DRC deck ran on 65 of the die's 325 windows.
+- Sign-off's DRC deck ran on 65 of the die's 325 windows, and three review draws
+  on 138 distinct windows. No run checked every window.

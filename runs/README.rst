@@ -441,4 +441,49 @@ standard-cell area at that stage.
      - 9,185 (cells alone)
      - 17_release_2_2
 
+   * - Derivative, first full pass, SIGNOFF PASS, 15 of 16 project checks
+     - 8c2a8f2
+     - sign-off of ``fce_wide.toml``
+     - +77.2
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 2.08% worse rail
+     - 10,068
+     - 18_wide_first_pass
+   * - Derivative arrangement trial, counter file beside its log column
+     - 7ce5e6d
+     - global route
+     - +39.5 (flow)
+     - 0
+     - +0.4 (FF, flow)
+     - 16,154 first routes, 0 after
+     -
+     - 1.9% / 2.6% (estimate, activity 0.1)
+     -
+     - 19_wide_release_w1
+   * - Derivative arrangement trial, counter file across the slice
+     - 7ce5e6d
+     - global route
+     - +26.9 (flow)
+     - 0
+     - +0.4 (FF, flow)
+     - 18,920 first routes, 0 after
+     -
+     - 1.8% / 3.0% (estimate, activity 0.1)
+     -
+     - 19_wide_release_w1
+   * - Release run of W1.0, ``make signoff`` from a clean clone, SIGNOFF PASS, 16 of 16 project checks, then ``--release``
+     - c50d8f9
+     - sign-off
+     - +77.2
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 1.74% / 2.08%
+     - 10,068
+     - 19_wide_release_w1
+
 ``signoff.csv`` is written by the sign-off command's ``--record``.

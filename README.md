@@ -18,106 +18,102 @@ release 2.2 and widens each lane's fail-log records from 64 to 128 bits (time
 stamp, failing-bit counts of both codewords and link parity fail bits), on one
 `fakeram_256x128` per lane, with a free-running `TIME` register. One RTL serves
 both: `fce_top` with `LOG_BITS` = 64 is the base block, 128 the derivative. Main
-builds the derivative, which is being released as W1.0, and runs the base
+builds the derivative, released as W1.0, and runs the base
 configuration at RTL only.
 
 <img src="doc/images/layout_wide_first_pass.png" width="480" alt="Routed layout of the derivative's first full pass: four lane slices, the log columns of lanes 0 and 1 and of lanes 2 and 3 back to back on their shared slice boundaries, each counter file beside its log column on the lane's side">
 
-The routed layout of the derivative's first full pass (layout of commit 8c2a8f2).
+The routed layout of the derivative. The release run of W1.0 (commit c50d8f9) drew this picture byte for byte as the first full pass (commit 8c2a8f2) did.
 
 ## Laager-FCE-W release W1.0
 
-**RTL freeze is declared at commit e74786a** (the RTL of commit 7e3ab29, which
-the first full pass was built from). A later RTL change needs a reason from a
-report, a review or a failing test. The outline is locked with the limits as a
-goal on `die_area_um2` (29,080 um2).
+**W1.0 is commit c50d8f9.** `make signoff` (`scripts/signoff.sh` with
+`SIGNOFF_ARGS=--record`) ran in a clean clone of it and ended **SIGNOFF PASS**
+for `signoff/fce_wide.toml` with 28 checks (not applicable: frozen, antenna,
+rebuilt, levels, faults, record) and `signoff: 16 passed, 0 failed` for the
+project's own checks. The recorded figures equal the rows of `fce_wide` that
+[runs/signoff.csv](runs/signoff.csv) already held, so the recording changed no
+file and c50d8f9 is also the commit that records them. The release run
+(`signoff run signoff/fce_wide.toml --release`) at that commit on the same build
+is recorded in the run record. The RTL is frozen at the RTL of commit 7e3ab29, and the outline is
+locked as a goal on `die_area_um2`. Nothing is pending, so `signoff/` holds no
+pending list. The run record is
+[Laager-FCE-W release W1.0](runs/19_wide_release_w1.rst).
 
-W1.0 is not yet signed off. Until its release run, the table gives the figures of
-the first full pass, which was `make signoff` (`scripts/signoff.sh` with
-`SIGNOFF_ARGS=--record`) on the layout of commit 8c2a8f2. The whole sign-off of
-`signoff/fce_wide.toml` ended **SIGNOFF PASS** with 28 checks (not applicable:
-frozen, antenna, rebuilt, levels, faults, record), before the outline goal was
-locked. 15 of the 16 project checks passed. The lane hold run failed to compile
-on a bench path (`g_lane` under the derivative's `u_top`). The bench was mended
-in commit e74786a and `make lane-hold-sim` then passed (BENCH PASS), but the
-whole script was not run again after it. Nothing is pending in sign-off, so
-`signoff/` holds no pending list. The figures are in
-[runs/signoff.csv](runs/signoff.csv) (rows `fce_wide`) and the run record
-[Laager-FCE-W, first synthesis and first full pass](runs/18_wide_first_pass.rst).
-The first synthesis of the frozen RTL gave 51,526 cells, 8,172.4 um2 of cells and
-6,554.2 um2 of macros (sign-off counts 51,518 cells).
-
-| Figure | Target | First full pass (layout of commit 8c2a8f2) | Measured by |
+| Figure | Target | W1.0, release run of commit c50d8f9 | Measured by |
 |---|---|---|---|
-| setup at SS, func, 5% OCV, 35 ps uncertainty | >= 0 at 1.0 ns | +77.2 ps (flow: TT +214.1, FF +258.0) | sign-off slack |
-| hold at SS and FF, func and shift, 8 ps uncertainty | >= 0 | +6.5 ps worst, at FF (flow: +28.6 SS, +8.9 FF) | sign-off slack, flow |
-| shift at 100 MHz | >= 0 | +4,583 ps setup at SS (flow) | flow |
+| setup at SS, func, 5% OCV, 35 ps uncertainty | >= 0 at 1.0 ns | +77.2 ps (TT +222.5, FF +257.0) | sign-off slack |
+| hold at SS and FF, func and shift, 8 ps uncertainty | >= 0 | +6.5 ps at FF (SS +26.6, TT +13.9), both modes | sign-off slack |
+| shift at 100 MHz | >= 0 | setup +4,585.7 ps at SS, hold as above | sign-off slack |
 | placed instances without taps, macros and spares | <= 60,500 | 59,028 (565 hold cells added, 1,780 resized) | `make hold-check` |
-| cell area after routing; power on the workload at TT | <= 10,100 um2; <= 66.0 mW | 10,068.3 um2; 63.69 mW | sign-off goals |
-| static IR drop at TT, bumps at their worst offset | <= 3% per rail | not measured in that run (2.08% on the worst rail with the bumps on the recorded feed points) | sign-off ir |
+| cell area after routing; power on the workload at TT | <= 10,100 um2; <= 66.0 mW | 10,068.3 um2; 63.69 mW | sign-off goals, power |
+| static IR drop at TT, bumps at their worst offset | <= 3% per rail | 2.07% VDD (bumps 25 um east), 2.28% VSS (recorded sites), the project's grid analysis; sign-off at the recorded sites 1.74% VDD, 2.08% VSS | `make ir-map` at four offsets, sign-off ir |
 | clock insertion and skew at SS (registers, spare flip-flops, macro pins) | <= 350 ps; <= 80 ps | 254.6 ps; 44.4 ps (TT 187.9, 31.1; FF 153.2, 27.4) | `make clock-report` |
-| compared data; stop latency on RTL and final netlist | >= 1,024.0 Gb/s; 5 cycles | 1,024.0 Gb/s; 5 on the RTL and 5 on the final netlist | bench, `make gate-sim` |
-| outline | die 241.488 x 120.420 um, pins on the base block's edges and order | die 241.488 x 120.420 um (29,080 um2), core 239.328 x 118.260 um, 52.03% starting utilization; pin edges and lane order pass the floorplan check | floorplan, `make check-floorplan` |
-| scan | 16 chains within 10%, shift simulation passes on the final netlist | 16 chains of 816 to 817 flip-flops; shift simulation passes on the final netlist | `make scan-sim` |
-| SLVT instances in netlist, DEF and GDS | 0 | 0 | `make slvt`, `make handoff` |
-| router violations, DRC, LVS | 0, 0 beyond stock, clean | not measured in that run (sign-off's routing and drc checks passed, the deck on 65 of 325 windows) | sign-off routing, drc, lvs |
-| mutants; coverage | at least the locked bars; survivors killed or listed | 93.3% of all mutants, 90.0% of control mutants; 99.6% of lines, 99.2% of branches; survivors listed below | sign-off mutants, coverage |
-| spare check | passes on the placed and final DEF | passes on the placed and the final DEF | `make spare-check` |
+| compared data; stop latency on RTL and final netlist | >= 1,024.0 Gb/s; 5 cycles | 1,024.0 Gb/s; 5 on the RTL and 5 on the final netlist | sign-off bench, `make gate-sim` |
+| outline | die 241.488 x 120.420 um, pins on the base block's edges and order | die 241.488 x 120.420 um (29,080 um2), core 239.328 x 118.260 um; recorded frame digest; pin edges and lane order pass | sign-off goals, `make frame-check`, `make check-floorplan` |
+| scan | 16 chains within 10%, shift simulation passes on the final netlist | 16 chains of 816 to 817 flip-flops; 945 shift cycles, 0 mismatches | `make scan-sim` |
+| SLVT instances in netlist, DEF and GDS | 0 | 0 in each | `make slvt`, `make handoff` |
+| router violations, DRC, LVS | 0, 0 beyond stock, clean | 0; 0 beyond stock (57,561 markers in stock rules, on 65 of 325 windows); clean (metal and vias traced, 7 of 7) | sign-off routing, drc, lvs |
+| mutants; coverage | at least the locked bars; survivors killed or listed | 29 of 30 (96.7%), 19 of 20 control (95.0%), by the main bench alone; 99.6% of lines, 99.2% of branches; survivors listed below | sign-off mutants, coverage |
+| spare check | passes on the placed and final DEF | passes (93 groups, 1.49% of the cell area) | `make spare-check` |
 
 Power and IR figures rest on the macros' typical-only views and the
 specification's macro powers, with 5 mW taken for the 128-bit log memory against
 3 mW for the 64-bit one, and are estimates. Paths that touch the macros are timed
 on their typical-only views with a 10% derate.
 
+The pictures below are the congestion of the release run's global route (the
+open global router on its repaired placement) and its static drop at TT from
+sign-off's analysis, red at 3% of the supply:
+
+<img src="doc/images/congestion_wide.png" width="360" alt="Congestion of the derivative's global route: highest around the log columns and along the register bands"> <img src="doc/images/ir_map_wide.png" width="360" alt="Static drop at TT of the derivative: highest at the counter files of lanes 0 and 2">
+
 ## Closed
 
-- The specification ([doc/interface.rst](doc/interface.rst)) of the 128-bit
-  record, `LOG_RECORD_STAMP`, `LOG_RECORD_COUNT`, `TIME` and where requests meet.
-- The plan's section on the derivative, with the first pass's figures.
-- Release 2.2's lane exclusion folded into the RTL, model and bench.
-- The RTL of both configurations, and the bench of both (fce_wide 16 of 16 runs,
-  fce 15 of 15 at `--only lock,design,bench`).
-- `make equiv-2.2`, which proves the base configuration equal to release 2.2's
-  patched RTL. It reported EQUIVALENT against that RTL and against main's, and
-  NOT-EQUIVALENT with the lane exclusion taken out.
-- Constraints, floorplan (counter file beside its log column), grid, bump feed
-  points, spares, scan, clock tree, routing, GDS and the whole sign-off of the
-  first pass.
-- The outline, locked as a goal on `die_area_um2` (29,080 um2).
+- The outline, locked as a goal on `die_area_um2` (29,080 um2), and the whole
+  sign-off script from a clean clone with every project check passing, the lane
+  hold run among them.
+- The arrangement trial on the frozen outline and RTL: the counter file beside
+  its log column stands on loop slack, first-route overflow and drop, with the
+  pictures of both arrangements in the run record.
+- Hold at FF: the five worst endpoints of each mode, with class and cause, in the
+  run record. Nothing was changed for hold.
+- Mutants: new bench phases kill survivors 28 and 98 of the default draw and 7
+  and 105 of the review draw with seed 12. The other survivors are listed with
+  the reason why no bench tells them apart, or as open.
+- Hand-off views of `fce_wide_top` (`make handoff`): GDS, LEF, netlist, SPEF,
+  Liberty for `func` at SS, TT and FF and `shift` at SS and FF, SDCs by mode and
+  corner within 1 ps of sign-off, each functional SDC also met at 1.111 ns,
+  technology set-up, chain list, spare list and MANIFEST.
+- Integration notes of the derivative ([doc/integration.rst](doc/integration.rst))
+  and the release history of the base block ([doc/releases.rst](doc/releases.rst)).
+- Three review draws of the DRC deck (seeds 21, 22 and 23): PASS, 0 violations,
+  138 distinct windows together.
 
 ## Open
 
-- The release run of W1.0: `make signoff` from a clean clone, with the outline
-  goal and every project check passing in one run. Its figures will replace the
-  first pass's column above.
-- The figures that the first pass did not give: the static drop with the bumps
-  at their worst offset (review case WL-1), and the router's violation and LVS
-  counts.
-- Tests for the surviving mutants, or their listing at the release.
-- Integration notes for the derivative are not yet written.
+- Mutant survivors that no test answers yet: 91 and 107, 109 (seed 11) and 104
+  (seed 12) change only an acknowledge latency or the busy time of a counter read
+  that the specification leaves free. They pass the bars and are listed in the
+  run record.
 
 ## Known weaknesses of the derivative
 
-- The mutant run leaves survivors 17 (a counter memory's write clock inverted)
-  and 28 (a syndrome matrix bit stuck at 1) of all mutants, and the control
-  mutants 98 (`probe_start` stuck at 0) and 103 (a lane clock gate held open).
-  93.3% and 90.0% are caught by the main bench. They are listed here, not yet
-  answered by better tests.
-- The stamp and `TIME` paths and the population counts were timed at 1.0 ns with
-  +77.2 ps of setup at SS. Hold at FF is +6.5 ps at sign-off, as thin as the base
-  block's.
-- The flow times and repairs with the router's extraction, which reads more
-  capacitance than sign-off's. Its hold floor of 8 ps rests on the difference
-  measured on one routed layout of release 2.0, and the first pass's worst hold at
-  FF was +8.9 ps in the flow and +6.5 ps at sign-off.
-- The first full pass's script run ended with the lane hold run failing on a
-  bench path. It passed after the fix, but the whole script was not run again.
-- The arrangement trial (counter file beside or across the slice) ran on the
-  provisional outline of 240.192 x 119.070 um core, before the RTL was complete.
-  Its pictures were lost with the machine that made them, and its figures stand
-  in the run record.
-- Sign-off's DRC deck ran on 65 of the derivative's 325 windows (its own
-  sampling).
+- Hold at FF is +6.5 ps at sign-off, at read data inputs and log memory inputs
+  repaired to the flow's 8 ps floor against the router's extraction, as thin as
+  the base block's.
+- The bench's twelve runs took 43 s together in the release run's bench check,
+  over the 40 s that sign-off asks for, which slows its gate-level and mutant
+  checks.
+- Sign-off's equivalence of the RTL and the synthesized netlist rests for 2 of
+  40,217 compare points (lane 3's `s2_syndrome0[6]` and `[7]`) on 20,000 random
+  cycles, not on a proof. The project's own equivalence check of the final
+  netlist (`make equiv-final`) ended EQUIVALENT.
+- The drop at the worst bump offset comes from the project's grid analysis with
+  the workload's activity, since sign-off analyses the recorded sites only. The
+  chip's own bump map was not analysed.
+- Sign-off's DRC deck ran on 65 of the derivative's 325 windows, and the three
+  review draws on 138 distinct windows. No run checked every window.
 - CI runs the derivative's flow through placement only. Equivalence with release
   2.2 (`make equiv-2.2`) is not in CI.
 - The main bench accepts either outcome where a burst meets a core reset's edges
@@ -134,8 +130,6 @@ on their typical-only views with a 10% derate.
   the same metal change (review case SP-1).
 - The kit's cell views carry no antenna data and the kit has no diode cell, so
   sign-off's antenna check does not apply.
-- The static drop was analysed with bump feed points on a 50 um pitch over the
-  derivative's outline. The chip's own bump map was not analysed.
 - The kit gives no metastability data, so no MTBF is computed for the
   synchronizers.
 
@@ -154,7 +148,7 @@ weaknesses.
 | 2.0 | cc2357f | 1.0 GHz | The speed grade, stop limit in the RTL, outline and pins of 1.2 |
 | 2.1 | 4404779 | 1.0 GHz | Release 2.0 laid out again with 73 groups of spare cells |
 | 2.2 | 8d1493f | 1.0 GHz | Lane stop exclusion bits in `STOP_MASK`, metal and via only on the 2.1 spares |
-| W1.0 | not yet released | 1.0 GHz | Laager-FCE-W, 128-bit log records with time stamps and failing-bit counts, on its own outline |
+| W1.0 | c50d8f9 | 1.0 GHz | Laager-FCE-W, 128-bit log records with time stamps and failing-bit counts, on its own outline |
 
 ## Layout of the repository
 
