@@ -1162,7 +1162,11 @@ block's edges and order.
 Power and IR. M8 and M9 grid with every macro crossed by both rails; bump feed
 points on a 50 um pitch for each rail over the new outline, generated from the
 routed DEF. Budget 66.0 mW and 3% per rail; the first pass drew 63.69 mW on the
-workload at TT with 2.08% on the worst rail.
+workload at TT with 2.08% on the worst rail. The release run of W1.0 (commit c50d8f9), on the
+same layout, read 1.74% on VDD and 2.08% on VSS at the recorded bump sites, and
+the project's grid analysis with the bump map moved east by 0, 12.5, 25 and 37.5
+um read at worst 2.07% on VDD (25 um) and 2.28% on VSS (0 um), inside 3% at every
+offset of the assumed pitch.
 
 Timing at 1.0 ns. Placed setup at SS with scan flops, clock gates, OCV and
 uncertainty was +80.0 ps, within 5% of the period, so no long path called for an
