@@ -342,3 +342,20 @@ at that commit and proved the base configuration equal to release 2.2's patched
 RTL and to today's RTL (both EQUIVALENT, 51 s). The base configuration passed
 ``signoff run signoff/fce.toml --only lock,design,bench`` in the working
 checkout with the bench of commit c50d8f9 (15 of 15 bench items).
+
+``signoff run signoff/fce_wide.toml --release`` then ran at commit c50d8f9 on the
+same build, with a folder of its own (3,595 s)::
+
+   PASS  mutants      2 of 2 items passed, 2784 s
+           note: survivor 17 (all): rtl/fce_counter_ram.sv:11: ... inverted at pin wclk of u_top.g_lane[2].u_counters.u_ram.u_macro
+           note: survivor 103 (control): rtl/fce_lane.sv:76: 'reset || enable_q' stuck at 1, in the logic of u_top.g_lane[2].u_lane.u_gate.enable
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fce_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At the release the mutant bars bind on the main bench alone, which caught 29 of
+30 and 19 of 20. The two survivors are 17 and 103, both argued equivalent above.
+
+What was not checked: the deck's windows beyond the four draws (65 at sign-off,
+138 distinct in the review draws), the chip's own bump map, and the memories'
+power and timing beyond their typical-only views.

@@ -35,7 +35,8 @@ project's own checks. The recorded figures equal the rows of `fce_wide` that
 [runs/signoff.csv](runs/signoff.csv) already held, so the recording changed no
 file and c50d8f9 is also the commit that records them. The release run
 (`signoff run signoff/fce_wide.toml --release`) at that commit on the same build
-is recorded in the run record. The RTL is frozen at the RTL of commit 7e3ab29, and the outline is
+ended **SIGNOFF PASS** with 29 checks (record 19 of 19), and `make equiv-2.2`
+proved the base configuration equal to release 2.2's RTL there once more. The RTL is frozen at the RTL of commit 7e3ab29, and the outline is
 locked as a goal on `die_area_um2`. Nothing is pending, so `signoff/` holds no
 pending list. The run record is
 [Laager-FCE-W release W1.0](runs/19_wide_release_w1.rst).
