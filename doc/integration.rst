@@ -948,11 +948,12 @@ A record's stamp is the value that ``TIME`` held in the core cycle in which its
 burst entered the block, that is the cycle in which ``rd_valid[n]`` and the burst
 were on the pins before the edge that captured them. One count serves all lanes,
 so bursts that enter together on several lanes carry equal stamps. A testbench
-that counts ``clk`` cycles can predict every stamp. ``TIME`` is 0 in the first
-cycle after a core reset ends, and no lane is ready until its counter clear is
-over, so the first burst after a core reset is stamped 64 or more. A ``TIME``
-write splits the bursts at one core edge for all lanes (Laager-FCE interface,
-Time stamps).
+that counts ``clk`` cycles can predict every stamp. If ``rst_n`` is first sampled
+high at edge h, ``TIME`` is 0 after edge h+2 and 1 after edge h+3 (Laager-FCE
+interface, Resets), and no lane is ready until its counter clear is over, so
+the first burst after a core reset is stamped 64 or more. A ``TIME`` write
+splits the bursts at one core edge for all lanes (Laager-FCE interface, Time
+stamps).
 
 The stamp counts from the block's pins. Any latency ahead of them, such as the
 PHY's read path, is not in it and must be taken off by software that relates

@@ -250,9 +250,11 @@ A burst that is accepted at edge 0 gives these results:
 
 Laager-FCE-W appends one edge later than the base block, since the counts of
 failing bits take a stage of their own on the log path. All other results have
-the same timing in both configurations. In both, the append ends before the
-counter update does, so a lane that ``STATUS`` shows as holding no burst has no
-record left to write.
+the same timing in both configurations. In both, a record is counted in
+``LOG_STATUS`` or ``LOG_DROPPED`` at the first edge of its append, no later than
+its lane's ``STATUS`` bit falls, so a lane that ``STATUS`` shows as holding no
+burst has every record of its bursts counted in ``LOG_STATUS`` or
+``LOG_DROPPED``.
 
 A failing burst raises a stop request when ``STOP_MASK`` has the bit of one of its
 codewords' classes set, or its link parity bit set while the burst failed link
@@ -357,8 +359,9 @@ Time stamps
 
 Laager-FCE-W counts core cycles in ``TIME``, one 32-bit count shared by all
 lanes, so stamps can be compared across lanes. The base block has no such count.
-Let V(k) be the value of ``TIME`` after core edge k. Outside reset and ``TIME``
-writes, V(k) = V(k-1) + 1, wrapping from 2^32-1 to 0 (every 4.29 s at 1.0 GHz).
+Let V(k) be the value of ``TIME`` after core edge k. Outside reset, the first edge
+after it and ``TIME`` writes, V(k) = V(k-1) + 1, wrapping from 2^32-1 to 0
+(every 4.29 s at 1.0 GHz).
 A ``TIME`` write takes effect at the core edge A at which its acknowledge is set,
 so V(A) is the written value, V(A+1) that value plus 1, and so on.
 
@@ -437,8 +440,10 @@ Control and status, region 0
      - RO
      - 
      - [0] matrix complete; [1] column map walk in progress; [L+7:8] lane ready;
-       [L+15:16] lane holds a burst, up to the end of its counter update; [L+23:24]
-       lane counter clear in progress
+       [L+15:16] lane holds a burst: set from the edge that accepts it, to its
+       edge 7 if a codeword is not clean, else to its edge 4 (edge 5 in
+       Laager-FCE-W for a link parity fail); [L+23:24] lane counter clear in
+       progress
    * - 0x0004
      - ``ERROR``
      - RW1C
@@ -564,7 +569,8 @@ Counters, region 2
      - [15:0] the counter; [31] retry
 
 A counter read uses the lane's counter memory in a cycle in which no update of
-that lane reads it. It returns the counter with every update that read the memory
+that lane reads it. Only a burst with a codeword that is not clean reads the
+memory. It returns the counter with every update that read the memory
 before it. If no such cycle comes within 64 core cycles of the start of the
 access (counted from the cycle in which the lane receives the read, about two
 cycles after the start), the read is acknowledged with ``reg_rdata`` = 0x8000_0000
@@ -623,7 +629,7 @@ A word read returns that word of the record that is oldest when the access
 starts, or 0 if the log is empty then. A record appended while such a read of an
 empty log is in progress is not returned. A full log takes no records, so a read
 waits at most 256 core cycles. Records are written to consecutive slots, wrapping
-from 255 to 0. An emptied log starts again at slot 0.
+from 255 to 0. A log emptied by ``CLEAR`` or the core reset starts again at slot 0.
 A failing burst that meets a full log at the same edge as a ``LOG_POP`` is dropped,
 since fullness is judged before the pop.
 
@@ -731,8 +737,8 @@ request that is still raised, or that arrives during the reset or the clear, is
 served once after the clear. A burst or a register access in the first cycle after
 that is taken normally.
 
-``TIME`` is still 0 in the first core cycle after the reset ends, and adds 1 at
-every core edge after that. Because of the counter clear, the first burst after a
+In Laager-FCE-W, if ``rst_n`` is first sampled high at edge h, V(h+2) = 0 and
+V(h+3) = 1 (see Time stamps). Because of the counter clear, the first burst after a
 core reset is stamped with 64 or more.
 
 Register-port reset alone
@@ -762,7 +768,8 @@ While ``reg_rst_n`` is low, and until the reset has reached the core side:
 After the reset, the register side forwards no request until the core's
 acknowledge has fallen, and the core starts no access until it has seen the
 request low. The first access after the reset is then served normally, including
-one that is raised in the first cycle after the reset.
+one that is raised in the first cycle after the reset. A request that is still
+raised when the reset ends is served once, as a new access.
 
 Both resets
 ~~~~~~~~~~~

@@ -486,4 +486,6 @@ standard-cell area at that stage.
      - 10,068
      - 19_wide_release_w1
 
+``20_interface_text`` records a change of the interface text alone, with no run.
+
 ``signoff.csv`` is written by the sign-off command's ``--record``.

@@ -39,7 +39,11 @@ ended **SIGNOFF PASS** with 29 checks (record 19 of 19), and `make equiv-2.2`
 proved the base configuration equal to release 2.2's RTL there once more. The RTL is frozen at the RTL of commit 7e3ab29, and the outline is
 locked as a goal on `die_area_um2`. Nothing is pending, so `signoff/` holds no
 pending list. The run record is
-[Laager-FCE-W release W1.0](runs/19_wide_release_w1.rst).
+[Laager-FCE-W release W1.0](runs/19_wide_release_w1.rst). Later commits change
+only the text of the interface specification and integration notes, stating
+five rules that the text left open or gave two ways, as the RTL of c50d8f9
+already behaves ([runs/20_interface_text.rst](runs/20_interface_text.rst)); no
+figure below changed and no run was made for them.
 
 | Figure | Target | W1.0, release run of commit c50d8f9 | Measured by |
 |---|---|---|---|
